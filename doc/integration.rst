@@ -1,0 +1,131 @@
+=================
+Integration notes
+=================
+
+The block sits between the encoder, one block away on its north edge, and the DAC
+interface, which abuts its south edge. Clock, ring and scan enter on the west edge. These
+notes give what the neighbours, the ring host and the chip's power grid must provide.
+
+
+DAC lanes and the DAC interface
+===============================
+
+Each DAC word holds one beat (eight samples) of four symbols at once, one from each slot.
+Slot k's symbols begin 9k cycles into each 36-cycle round, and a symbol takes 36 cycles to
+leave its engine. The block cannot put the symbols in sequence itself, because that takes
+the buffer below and 27 cycles, while its latency from engine to DAC pin is bounded at 7
+cycles and equal for every engine. The DAC interface therefore keeps a buffer for each slot
+and lane and plays the symbols in order.
+
+The buffer size follows from the rates. Played in sequence at 32 samples a cycle per lane,
+a symbol takes 288 / 32 = 9 cycles, which matches one symbol every 9 cycles from the slots.
+Beat b of a symbol (samples 8b to 8b+7) arrives b cycles after its beat 0 and is played
+``T + floor(b/4)`` cycles after it. No beat may be played before it arrives, so
+``T >= b - floor(b/4)`` for every b, which is largest at b = 35:
+
+* T = 27 cycles. Each symbol starts playing 27 cycles after its beat 0 arrives.
+* At that point 27 beats of the symbol are held. Afterwards four leave and one arrives each
+  cycle, so 27 words of eight samples is the most held for each slot and lane.
+* The symbol has been played out in cycle 35, one cycle before the same slot's next
+  symbol begins, so one symbol's worth of space for each slot is enough.
+
+In all the DAC interface needs 4 slots x 2 lanes x 27 words x 64 bits = 13,824 bits, and it
+adds 27 cycles (20 ns) of latency. One more word for each slot and lane is needed if it
+registers its inputs before the buffer. dac_sof[k] marks slot k's beat 0, zero symbols
+included, so the interface can align each slot's buffer on it. dac_valid is low and the
+lanes are zero while no slot carries a symbol, and while rst_n is asserted.
+
+The DAC lanes leave from flops beside the pins, within the output delay given in the
+specification's timing budget, and the DAC interface's capture clock is expected to have
+the same insertion delay as the block's.
+
+
+Bit stream and bs_sof
+=====================
+
+The encoder sends symbols in the order lo s, hi s, lo s+1, hi s+1, each symbol's bits in
+subcarrier order, least significant first, padded with zeros to whole 256-bit words. The
+number of words of each subband's symbol must equal the words per symbol set in the top's
+WPS register, and the bits must match the loading tables, or the engines set their sticky
+mismatch flag.
+
+The encoder raises bs_sof with the first word of every symbol pair, which is the lo
+symbol's first word, or the hi symbol's when the low subband is at 0 words per symbol.
+After rst_n the block drops words until the first bs_sof, so the encoder may resume
+anywhere after a reset of the block. A bs_sof anywhere else sets the framing flag, and the
+block keeps its own count, so a host that sees the flag recovers with rst_n and the start-up
+sequence below.
+
+The bit stream ports take the input and output delays of the specification's timing
+budget. bs_ready is low during a reset, falling as the reset asserts, and stays low after
+rst_n until WPS has been written.
+
+
+Ring host
+=========
+
+The ring carries frames as the specification's Configuration ring section gives them. Every
+frame comes back at ring_out nine ring cycles after it entered, with opcode 9 or 10 where a
+node executed it, 14 where the top refused it, and its own opcode where no node executed
+it.
+
+* A frame has taken effect in its node when it emerges at ring_out. Frames can follow each
+  other back to back.
+* A command that reaches the main domain completes later. The host reads CONTROL bit 2
+  (command busy) clear before the next top command, TAB_CMD bit 0 clear before the next
+  table command, and CONTROL bit 1 (apply busy) clear before writing beyond the top after
+  an apply. Anything sent while busy is refused, and the refused bits show it.
+* Configure after rst_n. rst_n resets run, words per symbol, the coefficients in use and
+  the main-domain flags, and keeps the ring registers and the tables. After rst_n the host
+  waits until command busy and every TAB_CMD busy read 0, then writes every COEF register,
+  writes the tables if they change, writes WPS, applies, and starts. The encoder then sends
+  its next pair with bs_sof.
+* After ring_rst_n the host waits three ring cycles before its first frame. The lane runs
+  on, but the coefficient shadows are back at the pass-through, so the host writes every
+  COEF register again before the next apply.
+* Words per symbol and the loading fields change only while the lane is stopped and
+  drained. One way is to hold the encoder at a pair boundary, let the stored symbols play
+  out (the underrun flag is then set and should be cleared), stop, make the changes, start
+  again and resume the encoder. Asserting rst_n and configuring again also works.
+  Pre-emphasis and coefficients can change while running.
+* The clip count is read by writing CLIPS, waiting for command busy to clear and reading
+  CLIPS.
+
+
+Clocks and resets
+=================
+
+* clk comes from the same source as the encoder's and the DAC interface's clocks. The
+  block's insertion delay cap (see the specification, Clocking) matches theirs, and the
+  parent balances the neighbours' clocks to the block.
+* ring_clk and scan_clk are asynchronous to clk. scan_clk is used only in shift mode.
+* test_mode and scan_en are 0 in functional mode and static in each mode. test_mode is 1 in
+  shift mode, where it bypasses the reset synchronizers and puts scan_clk on both trees.
+* rst_n and ring_rst_n are independent and may be asserted at any time. Registers reset
+  synchronously, so the clock of each domain must run while its reset is asserted and for
+  at least three cycles after it rises.
+
+
+Power grid
+==========
+
+The block's 2% static IR limit per rail is shared between the engines and the top, because
+their drops add (see the specification). The top's check assumes that the chip's grid feeds
+every M9 strap of the block where the two cross, with source points at most 40 um apart
+along every strap. The chip grid must feed the block at least this densely, or the drop in
+the top exceeds its share. The check uses the workload run's activity and 2 mW for each
+SRAM, so its figures are estimates.
+
+
+Engine abstracts and port budgets
+=================================
+
+The engine is handed over with its LEF abstract, Liberty views for each corner, netlist,
+and SDC with budgets. Every engine port is registered at the boundary, so the path inside
+the engine from or to a pin is one flop and its wire. The budgets start from about 60% of
+the period outside the engine and are derived port by port from the top floorplan's
+distances between the engine pins and the top's registers. Paths through the SRAMs rest on
+typical-only views and are estimates.
+
+The budget figures are written by the flow from the top floorplan and are listed here after
+the first full pass.

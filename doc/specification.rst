@@ -1,0 +1,733 @@
+=============
+Specification
+=============
+
+oiapoque-dmt is the transmit synthesizer of one 200G IM/DD lane, in ASAP7. It takes the
+encoder's 256-bit bit stream and drives two 32-sample, 8-bit DAC lanes. The lane's spectrum
+is split at the analog multiplexer's crossover into a low and a high subband, and each
+subband carries 127 subcarriers of a real 256-point DMT symbol with a 32-sample cyclic
+prefix. Eight symbol engines, four for each subband, do the signal processing. The top
+splits the bit stream among them, adds each symbol's filter tail onto the next symbol,
+combines the subbands into the two DAC streams and clips.
+
+The Python model in ``model/`` (package ``dmt_model``) is the reference for every bit
+defined here. Ports and registers are listed in the interface document.
+
+
+Levels and names
+================
+
+===========  ==========  ========================  ======
+level        module      sign-off configuration    placed
+===========  ==========  ========================  ======
+engine       dmt_engine  signoff/dmt_engine.toml   8 times
+top          dmt_tx      signoff/dmt_tx.toml       once
+===========  ==========  ========================  ======
+
+The engine instances are ``u_engine_lo0`` to ``u_engine_lo3`` in the low subband and
+``u_engine_hi0`` to ``u_engine_hi3`` in the high one. Slot k is the pair lo k and hi k.
+The stitching filter's tap count ``TAPS`` and the shared widths are in the package
+``dmt_pkg``, and ``dmt_tx`` instantiates ``dmt_engine`` without overriding them.
+
+
+Clocks, modes and resets
+========================
+
+==========  ========  ============  ==================================================
+clock       period    modes         source
+==========  ========  ============  ==================================================
+clk         740.7 ps  func          port clk at both levels
+ring_clk    5 ns      func          port ring_clk at both levels
+scan_clk    10 ns     shift         port scan_clk at the top, ports clk and ring_clk
+                                    of the engine
+==========  ========  ============  ==================================================
+
+The three clocks are asynchronous to each other. test_mode and scan_en are static within a
+mode. With test_mode high the top's two clock muxes put scan_clk on both clock trees, so
+the engine's shift constraints create one clock named scan_clk on its clk and ring_clk
+ports.
+
+The resets are rst_n for the main domain and ring_rst_n for the ring domain. Both are
+active low, asserted asynchronously and released through a two-flop reset synchronizer in
+each level and domain. test_mode bypasses the synchronizers. Every other register uses a
+synchronous reset, and pure datapath registers have none. What each reset does alone is
+given under Crossings and resets.
+
+
+Symbol schedule
+===============
+
+A symbol is 256 samples plus the 32-sample prefix, 288 samples in all. An engine emits
+eight samples a cycle, so one symbol occupies it for 36 cycles. The four engines of a
+subband take symbols in rotation, and the two engines of a slot run in lockstep.
+
+The top's scheduler counts modulo 36 from reset, whether running or not, and slot k's time
+is count 9k. At slot k's time a running scheduler raises sym_start to both engines of
+slot k, except the engines of a subband set to 0 words per symbol. Each subband therefore
+finishes a symbol every 9 cycles. An engine then runs a fixed 36-cycle program and never
+waits on another engine.
+
+Start and stop
+--------------
+
+The start command sets a run request. The scheduler starts at count 0 once every slot holds
+a complete symbol pair, that is, both engines of each slot have at least one complete symbol
+delivered and not yet started. A subband at 0 words per symbol counts as holding one.
+
+The stop command clears the run request. The scheduler stops at the next count 0 at which
+no zero round is in progress, so the last slot served is slot 3 and no symbol is skipped. A
+start continues at slot 0, and the stream continues in order. A start that arrives before
+the scheduler has stopped cancels the stop.
+
+Underrun and the zero round
+---------------------------
+
+At slot k's time the scheduler checks that both engines of the slot (those of enabled
+subbands) hold a complete symbol. If either does not, it starts a zero round. It raises
+sym_start with sym_skip at slot k and at the next three slot times, past slot 3 into the
+next round where needed, and it consumes and discards nothing. It then resumes at slot k
+with the normal check. Each slot gives up exactly one symbol time, so slot order and lo/hi
+pairing are kept, and the late symbol plays as soon as it is complete. The sticky underrun
+flag is set, and a zero round can follow another.
+
+With sym_start, sym_skip makes the engine send a zero symbol. It has smp_sof and zero
+samples and tail, and the engine reads neither its symbol store nor its tables for it.
+
+Apply
+-----
+
+An apply request from the top's ring node makes the scheduler raise sym_apply to all eight
+engines at the four slot times of the next round that begins at count 0. The pulse goes
+with sym_start where the schedule raises one and alone otherwise, so a stopped lane applies
+too. The engine carries the apply with that frame through its pipeline and loads the
+filter's coefficients from its staged copy when the frame's first prefix beat enters the
+filter. The same symbols of all eight engines switch together, and a stopped lane switches
+once the symbols in flight have passed. The scheduler acknowledges the request after the
+round's last pulse.
+
+Engine frames
+-------------
+
+Each engine has a 36-cycle frame counter. rst_n stops it, and the first sym_start or
+sym_apply after reset starts it at phase 0, so no frame is ever cut short. From then on it
+runs freely, and every later sym_start or sym_apply falls on phase 0. Every frame runs
+through the whole pipeline. A frame without sym_start, or with sym_skip, carries zeros, and
+only frames started by sym_start produce smp_sof. Because zero frames keep flowing, the
+pipeline flushes itself.
+
+Throughput
+----------
+
+A subband symbol carries at most 127 x 8 = 1016 bits of payload. Typical loading is 750
+bits, and 2 x 750 bits every 9 cycles at 1.35 GHz is 225 Gb/s. The workload run of the
+top's testbench prints ``FIGURE symbol_cycles`` (the mean number of cycles between finished
+symbols of one subband) and ``FIGURE raw_gbps`` (payload bits accepted per cycle times
+1.35, to one decimal, at typical loading). Both are taken over whole 36-cycle rounds in
+steady state. The locked goals are bench_symbol_cycles at most 9.0 and bench_raw_gbps at
+least 225.0.
+
+
+Engine
+======
+
+Data flows through the engine in this order:
+
+#. Link receiver. It takes 32-bit beats with valid, ready and last and writes two beats to
+   each 64-bit word of the symbol store.
+#. Symbol store, one fakeregfile_64x64 (1R1W). A symbol uses at most 16 words, so the store
+   is run as four 16-word slots. One is read while up to three fill, which lets the link run
+   a whole symbol ahead and rides out gaps of about 30 cycles in the bit stream at maximum
+   loading.
+#. Loading and pre-emphasis tables, two fakeram_32x46 (single port).
+#. Bit unpacker and QAM mapper, 0 to 32 bits a cycle, Gray-coded square or rectangular
+   constellations up to 256-QAM.
+#. Pre-emphasis, a complex multiply of each point by its table entry.
+#. Transform, the real 256-point inverse DFT of a Hermitian spectrum, done as a 128-point
+   complex inverse transform at four points a cycle with pairing ahead of it.
+#. Reorder banks, two fakeregfile_64x64.
+#. Prefix reader, eight samples a cycle for 36 cycles.
+#. Stitching filter, the calibrated crossover FIR that also trims fractional phase and gain.
+   It has ``TAPS`` taps and eight outputs a cycle, so 8 x TAPS multiplies feed eight adder
+   trees. It also computes the tail, the filter's output past the symbol's last sample.
+#. Output quantizer, in the module ``dmt_quantizer``, used for the samples and the tail.
+
+Every engine port is registered at the boundary (inputs go into a flop first, outputs come
+straight from a flop), and every SRAM's read data goes straight into a flop. lnk_ready is
+the one exception, since it is ANDed with the reset synchronizer's output after its flop so
+that no beat is taken at the edge where a reset begins. ring_in is the other, since it
+feeds the ring node's logic ahead of its one register, so that each node delays a byte by
+one ring_clk cycle.
+
+The arithmetic below is two's complement throughout, and ``>>`` is an arithmetic right shift
+(floor). The widths given cannot overflow for any table contents, so there is no internal
+saturation.
+
+Link and symbol store
+---------------------
+
+* Beat i of a symbol (i from 0) goes to store word ``slot*16 + i/2``, bits 31:0 for even i
+  and 63:32 for odd i, through the write mask. A symbol has at most 32 beats.
+* The four slots are used in order. A slot is free again when the frame reading it has
+  finished reading. lnk_ready is low while the slot that the next beat would go to still
+  holds a symbol not completely read, and while the main domain is in reset.
+* The link receiver records each slot's beat count.
+* A symbol's bit stream is its beats concatenated, bit 0 of beat 0 first.
+
+Tables
+------
+
+* The entry for subcarrier k (0 to 127) has loading in bits 3:0 (0 to 8), pe_re in bits
+  12:4 and pe_im in bits 21:13 (9-bit signed each), and bit 22 is the parity, the XOR of
+  bits 21:0. The ring node writes loading values above 8 as 8.
+* RAM 0 word w holds entry 4w in bits 22:0 and entry 4w+1 in bits 45:23. RAM 1 word w holds
+  entries 4w+2 and 4w+3 the same way.
+* In a real frame both RAMs read word c in frame cycle c, for c = 0 to 31. A parity error
+  on such a read sets the sticky parity flag, and the entry is used as read.
+* Ring accesses to the tables run in the cycles that the datapath leaves free, frame cycles
+  32 to 35 of a real frame and every cycle of a zero frame. The RAMs have no write mask,
+  so a ring write of one entry is a read of its word and a write of the merged word. Both
+  happen in one free window, and no datapath read ever falls between them.
+
+Unpacker and mapper
+-------------------
+
+* Subcarriers are taken in order, four a cycle (k = 4c to 4c+3 in frame cycle c), and each
+  consumes loading(k) bits of the symbol's bit stream in order. Subcarrier 0 consumes its
+  loading like the others but always maps to 0.
+* For loading b, ``bI = ceil(b/2)`` bits are taken for the I axis, then ``bQ = floor(b/2)``
+  for Q, each least significant bit first. Each index g is a Gray code and is decoded to
+  ``n = g ^ (g>>1) ^ (g>>2) ^ ...``. The level is ``2n - (2^bits - 1)``, and an axis with no
+  bits has level 0. So b = 1 is BPSK on I, b = 2 QPSK, b = 3 a 4 x 2 rectangular 8-QAM and
+  b = 8 256-QAM.
+* A point a = (aI, aQ) has components in [-15, 15], 5 bits signed.
+* In a real frame the sum of the loadings is checked against the symbol's beat count. The
+  expected count is ``8 * ceil(total/256)``, and a difference sets the sticky mismatch
+  flag. Mapping goes ahead regardless, and missing bits read as 0.
+
+Pre-emphasis
+------------
+
+::
+
+    XI = aI*pe_re - aQ*pe_im        exact, 14 bits
+    XQ = aI*pe_im + aQ*pe_re
+    X  = (XI >> 2, XQ >> 2)         12 bits each
+
+Zero frames give X = 0.
+
+Transform
+---------
+
+The spectrum is X[k], k = 0 to 127, with X[0] forced to 0. The output is x[n], n = 0 to 255,
+and ``x = x_true / 64``, where ``x_true[n]`` is the unnormalized inverse DFT
+(``sum of Xfull[k] e^{+j 2 pi k n / 256}``) of the Hermitian spectrum with Xfull[k] = X[k]
+and Xfull[256-k] = conj(X[k]) for k = 1 to 127 and zero at DC and Nyquist.
+
+A twiddle is ``twiddle(v, i, N) = ((vr*C - vi*S) >> 14, (vr*S + vi*C) >> 14)`` with
+``C = round(16384*cos(2*pi*i/N))`` and ``S = round(16384*sin(2*pi*i/N))``, rounding half to
+even as Python's ``round()`` does. It multiplies v by e^{+j 2 pi i / N}. Twiddles whose C or S
+is 0 or +-16384 are exact and need no multiplier. The model prints the table.
+
+Pairing. For k = 0 to 127, with ``p = (128 - k) mod 128``::
+
+    E = X[k] + conj(X[p])          components 13 bits
+    D = X[k] - conj(X[p])          (E = D = 0 for k = 0)
+    T = twiddle(D, k, 256)
+    Z[k] = ((Er - Ti) >> 1, (Ei + Tr) >> 1)
+
+The mapper writes points in natural order, four a cycle, and the transform reads them
+during the following frame in the order that its first step needs. Point 1, for example,
+pairs with point 127 and is still needed in the last cycle of that read window, while the
+next symbol's first row (points 0 to 3) arrives in the first cycle. The pairing buffer
+therefore holds two symbols of points, 2 x 128 x 24 = 6,144 flops.
+
+The 128-point inverse DFT is done in four steps, with the four lanes split by output index
+modulo 4, ``z[4a + b]`` for a = 0 to 31 and b = 0 to 3.
+
+#. For each k1 = 0 to 31, a four-point inverse DFT over k2 of ``V[k2] = Z[k1 + 32*k2]``,
+   exact in 16 bits::
+
+       u0 = V0 + V2     d0 = V0 - V2
+       u1 = V1 + V3     d1 = j*(V1 - V3) = (-(V1 - V3)i, (V1 - V3)r)
+       Y0 = u0 + u1     Y2 = u0 - u1
+       Y1 = d0 + d1     Y3 = d0 - d1
+
+#. ``Y_b = twiddle(Y_b, b*k1, 128)`` for b = 1, 2, 3. Y_0 is unchanged.
+#. Lane b runs a 32-point radix-2 decimation-in-frequency inverse DFT over k1 on its
+   sequence ``Y_b[k1]``, in five stages. In stage s (h = 16 >> s), in each block of 2h and
+   for i = 0 to h-1, with A = v[i] and B = v[i+h]::
+
+       v[i]   = (A + B) >> 1                               per component
+       v[i+h] = twiddle((A - B) >> 1, i * (16/h), 32)
+
+   After the last stage position q holds ``out[bitrev5(q)]``, and lane b's out[a] is
+   z[4a+b].
+
+``z[m] = x[2m] + j*x[2m+1]``, 16 bits signed each.
+
+Reorder banks
+-------------
+
+Word a of half h (address 32h + a) holds x[8a] to x[8a+3] in bank 0 and x[8a+4] to x[8a+7]
+in bank 1, sample j of the word in bits 16j+15:16j. Frame n uses half n mod 2, and the
+transform and the prefix reader each keep their own half bit, toggled every frame. The
+transform writes one word to each bank a cycle, 32 writes a frame, in whatever order its
+lanes produce them (typically bit-reversed a). With lanes split by index modulo 4, each of
+its output cycles holds eight consecutive samples, so no transpose is needed.
+
+Prefix reader
+-------------
+
+The reader reads words a = 28, 29, 30, 31, 0, 1 to 31 of its half, both banks at once, 36
+reads in all. This gives ``s[i] = x[(i + 224) mod 256]`` for i = 0 to 287, eight a cycle, and
+output beat b carries s[8b] to s[8b+7]. The reader starts in the cycle after the
+transform's done pulse for its frame, so that the writes of two frames later never overtake
+its reads. The RTL asserts this.
+
+Stitching filter
+----------------
+
+* Coefficients h[0] to h[TAPS-1] are 12 bits signed, with 1.0 = 1024. rst_n resets the
+  applied copy to h[0] = 1024 and the others to 0, a pass-through.
+* ``y[i] = sum over t of h[t] * s[i - t]`` for i = 0 to 287, with s at negative indices 0
+  (the previous symbol's tail is added at the top). The products are 16 x 12 bits and the
+  sum is kept at full width (31 bits are enough).
+* ``tail[j] = sum over t = j+1 to TAPS-1 of h[t] * s[288 + j - t]`` for j = 0 to TAPS-2.
+  With five taps it uses s[284] to s[287], which are prefix samples 28 to 31, so the tail is
+  computed while the prefix passes.
+* Coefficients change only at frame boundaries. A frame that carries an apply uses the
+  staged copy for all 288 outputs and its tail, and later frames keep it.
+
+Output quantizer
+----------------
+
+``q = y >> 13``, truncated toward minus infinity and saturated to [-512, 511]. The tail goes
+through the same module. The late change replaces this rule (see Late change).
+
+Output timing
+-------------
+
+Output beat 0 with smp_sof appears a fixed number of cycles after sym_start, and beats 1 to
+35 follow in consecutive cycles. tail_data changes in the cycle of output beat 8 of every
+frame and then holds for 36 cycles, holding that frame's quantized tail (zero for a zero
+frame). The next slot's first beat arrives one cycle after it changes. The exact latency is
+in the interface document.
+
+
+Top
+===
+
+Splitter
+--------
+
+bs_data, bs_valid and bs_sof are registered beside their pins, and a word is taken when
+bs_valid and bs_ready are both high at a clock edge. Symbols arrive in the order lo s, hi s,
+lo s+1, hi s+1, and each symbol's bits come in subcarrier order, least significant first,
+padded with zeros to whole 256-bit words. The words per symbol (0 to 4) of each subband are
+set through the top's ring registers. bs_sof marks the first word of each symbol pair, which
+is the lo symbol's first word, or the hi symbol's when the low subband is at 0 words.
+
+* After reset the splitter takes words and drops them until one arrives with bs_sof. That
+  word is the first word of slot 0's pair, and the words dropped are counted nowhere.
+* Words then go in order. The low subband's words of a pair go to lo j, the high subband's
+  to hi j, and the next pair to slot j+1 (mod 4), starting at slot 0.
+* A word with bs_sof anywhere but at a pair's first word sets the sticky framing flag and is
+  still taken as the next word in order. A pair's first word without bs_sof is taken
+  normally.
+* Each engine has a four-word buffer. A word leaves as eight 32-bit beats, bits 32i+31:32i
+  as beat i, with lnk_last on the last beat of the symbol's last word.
+* bs_ready is low while the main domain is in reset (ANDed with the reset synchronizer's
+  output, so it falls as the reset asserts), when the next word's buffer is full, and while
+  both subbands are at 0 words per symbol. Words are also accepted while the lane is
+  stopped, filling the buffers and symbol stores.
+
+There is no symbol marker in the stream beyond bs_sof, so the words per symbol and the
+loading fields may change only while the lane is stopped and drained. The top refuses a
+words-per-symbol write while running.
+
+Scheduler
+---------
+
+The scheduler runs the schedule above. For each engine it counts the complete symbols
+delivered (lnk_last accepted by the engine) minus the symbols started (sym_start without
+sym_skip).
+
+Overlap-add, combiner and clip
+------------------------------
+
+For slot k and each subband, a beat with smp_sof gets the tail of slot k-1 of the same
+subband (slot 0 takes slot 3's) added to its samples 0 to TAPS-2, giving 11-bit values
+``v = smp + tail``. Other beats pass as ``v = smp``. A zero symbol has smp_sof, so it also
+receives the previous symbol's tail. A symbol followed by a frame without smp_sof (the last
+one before a stop) has its tail dropped.
+
+Then, sample by sample::
+
+    dac_a = clip(v_lo + v_hi)       clip to [-128, 127]
+    dac_b = clip(v_lo - v_hi)
+
+A subband at 0 words per symbol contributes 0. The top keeps a clip count, a 16-bit
+saturating count of clipped samples on both lanes, which the ring can snapshot and clear.
+
+DAC lanes
+---------
+
+``dac_a[64k+8i+7 : 64k+8i]`` is sample i of slot k's current beat, and dac_b is laid out the
+same way. dac_sof[k] is slot k's smp_sof (from either engine, the two agree when both
+subbands are on) at the same stage. dac_valid is high while any slot carries a symbol's beat,
+from its smp_sof through its beat 35. A DAC word thus holds eight samples from each of four
+symbols in progress, and the DAC interface puts them in sequence (see the integration
+notes). The equal 7-cycle latency bound leaves no room for a symbol reorder in this block.
+
+From an engine's smp_data and tail_data ports to the DAC pins there are exactly four
+register stages, counting the DAC flops, for every engine. The bound is seven.
+
+
+Configuration ring
+==================
+
+The ring runs from ring_in through the top's node, then lo0 to lo3 and hi0 to hi3, and back
+to ring_out. Every node, the top's included, uses the same framer (``dmt_ring_framer``).
+
+Framing
+-------
+
+* ring_in and ring_out carry 9-bit bytes on ring_clk. A frame is four consecutive bytes.
+  Byte 0 has bit 8 set and the others have it clear, and idle bytes are ``9'h000``.
+* Byte 0 holds the field in bits 7:4 and the opcode in bits 3:0. Byte 1 is the register
+  address, byte 2 data bits 7:0 and byte 3 data bits 15:8.
+* Every node passes each byte with one ring_clk cycle of delay. Bytes with bit 8 clear that
+  are not part of a frame pass unchanged. Node positions are top 0, lo0 to lo3 1 to 4 and
+  hi0 to hi3 5 to 8.
+* A write takes effect in its node with byte 3, and a read replaces bytes 2 and 3 with the
+  register's 16-bit value as the frame passes. A frame has thus taken effect in its node
+  when it emerges at ring_out.
+
+======  ================  =====================================================================
+opcode  name              at a node
+======  ================  =====================================================================
+0       idle              passed unchanged
+1       write             field is the hop count. At hop 0 the node executes it and passes it
+                          on as 9, otherwise it passes it on with hop - 1
+2       read              as 1, passed on as 10 after execution
+3       span of 4 nodes   field is the hop to the first node of the span. At hop 0 the node
+                          executes it and passes it on as 4 with field 2, otherwise with
+                          hop - 1
+5       span of 8 nodes   as 3, passed on as 4 with field 6
+4       span continue     the node executes it and passes it on with field - 1, or as 9 when
+                          the field is 0
+9       write done        passed unchanged
+10      read done         passed unchanged
+14      refused           passed unchanged
+======  ================  =====================================================================
+
+Other opcodes are passed unchanged. The field of a span continue counts the nodes still to
+execute after the next one. A host writes all lo engines with opcode 3 at hop 1, all hi
+engines with opcode 3 at hop 5 and all eight with opcode 5 at hop 1.
+
+Top node and apply
+------------------
+
+The top node can refuse. While its refuse input is high, every write it passes on to
+another node (opcode 1 or 3 or 5 with hop above 0, and any opcode 4) leaves as opcode 14,
+executes nowhere, and sets the write-refused status flag.
+
+Ring registers are shadows of what the main domain uses. A coefficient write updates the
+engine's shadow and sends a request to its main domain, which copies all shadows into the
+staged copy and acknowledges. An apply (the top's apply command) works in four steps:
+
+#. The top node sets apply busy and from then on refuses every write beyond itself, and a
+   further apply.
+#. It waits 16 ring cycles. A frame that left the top node ahead of the apply has then
+   passed every engine and updated its staged copy. The last node is 8 hops away, a frame is
+   4 bytes long, and the staged copy follows within 3 more ring cycles, 15 in all.
+#. It sends the request to the scheduler, which runs the apply round.
+#. Busy clears on the scheduler's acknowledge.
+
+The staged and applied copies live in the main domain. rst_n resets them to the
+pass-through and ring_rst_n leaves them alone.
+
+Run and words per symbol
+------------------------
+
+run and the two words-per-symbol values are main-domain registers. They change only through
+the top's commands (start, stop and a words-per-symbol write), ring_rst_n leaves them
+unchanged, and reads return the main copies. An apply does not touch them. rst_n resets them
+to 0.
+
+
+Crossings and resets
+====================
+
+Every request crosses between domains as a toggle with an acknowledge toggle back. Each
+end of a pair is cleared by its own domain's reset and by the other domain's reset, brought
+into its domain through a reset synchronizer, so a reset of either side clears both ends.
+
+One hazard remains, a main-domain receiver of a toggle sent from the ring domain. After a
+short rst_n the main end leaves reset before the ring end has seen the reset and cleared
+its toggle. The ring domain's copy of rst_n is therefore exported as ``ring_side_ready``,
+the main domain synchronizes it with three flops reset by rst_n (``dmt_xdomain_guard``),
+and every such receiver is enabled only while that level is high. rst_n pulls
+ring_side_ready low asynchronously, and the ring end is cleared before it rises again, so
+the receiver never sees a stale toggle. The other directions need no guard, because the
+slow side is released after the fast side has cleared, but both ends are still cleared by
+either reset. Both levels use the same guard.
+
+Sticky status flags are held in the main domain and read through ``dmt_sync`` in the ring
+domain. Their clears cross the other way as request toggles. Multi-bit values (the clip
+count, table data and words per symbol) cross only as qualified data, held stable by the
+sender from request to acknowledge. A table command's address and data are copied when it
+is accepted. The coefficient shadows are the exception, and for them this rests on the
+frame spacing, because a node executes at most one write every four ring cycles and a round
+trip takes at most three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - rst_n alone
+     - ring_rst_n alone
+   * - scheduler
+     - stopped, run request cleared
+     - runs on
+   * - buffers, stores and symbols in flight
+     - dropped, with bs_ready and lnk_ready low
+     - kept
+   * - DAC lanes
+     - zero, dac_valid low
+     - run on
+   * - run and words per symbol
+     - reset to 0
+     - kept
+   * - staged and applied coefficients
+     - reset to the pass-through
+     - kept
+   * - coefficient shadows and other ring registers
+     - kept
+     - reset (shadows to the pass-through)
+   * - main-domain sticky flags
+     - cleared
+     - kept
+   * - SRAM contents
+     - kept
+     - kept
+   * - frames on the ring
+     - run on
+     - dropped
+   * - requests in flight
+     - cleared at both ends
+     - cleared at both ends
+
+While the main domain is in reset, ring commands that need it report busy and are
+refused. A command accepted just after the reset waits for the guard and then runs. The
+interface document gives every outcome.
+
+
+Scan and clock gating
+=====================
+
+Scan is full scan with mux-D flops. ASAP7's scan flops have no asynchronous reset, so only
+the reset synchronizers use one. No chain crosses a clock domain. The engine has nine
+chains, eight on clk and one on ring_clk (bit 8), running west to east. The top
+concatenates them along each row and adds four main chains and one ring chain of its own,
+23 in all. The RTL ties scan_out to 0, and the chains are stitched in layout.
+
+Clock gates are the wrapper ``dmt_clock_gate`` around the ICG cell, with scan_en as its
+test enable. The wrapper ORs the inverted synchronized reset into the enable, so that gated
+registers see their synchronous reset. Large register banks with a common enable (the
+pairing buffer, the splitter's word buffers, coefficient registers) are gated.
+
+The Vt mix is LVT and RVT, with SLVT only where slow-corner repair needs it, at most 35% of
+cells.
+
+
+Power and IR
+============
+
+* The engine has M1 and M2 followpins and M5 straps, and its supply pins are on M5 with no
+  supply above. The SRAMs' M4 power pins are joined by M5 straps over them.
+* The top has an M8 and M9 mesh and M6 and M7 straps down to the engines' M5 pins, sparse
+  enough to leave M6 and M7 for signals over the engines.
+* The top's M9 straps are fed where the chip's grid crosses them, modeled as source points
+  at most 40 um apart on every strap. The integration notes state this as a requirement.
+* The 2% static IR limit per rail is split into 0.5% inside the engine and 1.5% in the top,
+  because the drops add. Each SRAM counts 2 mW (estimate).
+* The engine's own IR check is fed only where the top's M6 straps will cross its M5 straps.
+  The M6 pitch divides the row pitch (the engine height plus the middle channel), so both
+  rows see the same crossings, and every SRAM sits under one. A check fed along the whole
+  M5 pins would hide the drop at the SRAMs.
+* Engine signals route on M1 to M5 and top signals on M1 to M7.
+
+
+Floorplan
+=========
+
+Engine
+------
+
+The engine is rectangular with aspect 1:1 to 1.5:1 at 62% starting utilization. Its area
+comes from the first synthesis, and the estimate is about 100 x 100 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - 38,000 cells at about 0.14 um2 (scan flop 0.36, NAND2 0.06, full adder 0.20)
+     - 5,300
+   * - two fakeram_32x46 (6.08 x 11.20 um)
+     - 136
+   * - three fakeregfile_64x64 (8.36 x 28.00 um)
+     - 702
+   * - total
+     - 6,140
+   * - at 62%
+     - 9,900
+
+The pairing buffer's second symbol adds about 3,100 flops, or 1,100 um2 of cells, which
+would take the estimate to about 108 x 108 um. The outline is set from the first netlist.
+
+Data flows north to south. The symbol store sits near the link pins, the tables beside the
+mapper, the transform in the middle, and the reorder banks in the south with the filter
+beside them and the output flops along the south edge. An SRAM has all its pins on its left
+edge on M4, so each macro faces them toward the logic that uses them, with room in front
+for hold buffers. The clock pin is at mid-height on the west edge.
+
+=====  ====================================================  =====
+edge   ports                                                 pins
+=====  ====================================================  =====
+north  sym_start, sym_skip, sym_apply, lnk_*                 38
+south  smp_data, smp_sof, tail_data (TAPS = 5)               121
+west   clk, rst_n, ring_clk, ring_rst_n, ring_in,            24
+       test_mode, scan_en, scan_in
+east   ring_out, scan_out                                    18
+=====  ====================================================  =====
+
+The south edge is the densest, at about 0.8 um a pin.
+
+Top
+---
+
+The engines stand in two rows of four, all in R0. The north row holds lo0 to lo3 from west
+to east and the south row hi0 to hi3, so column k is slot k. Channels between engines are at
+most 12 um wide, and the edge strips hold the top's logic:
+
+* North strip, 16 um. It holds the bit stream pins and the splitter with its engine buffers,
+  8,192 flops (eight engines, four words of 256 bits). These take about 3,000 um2, and with
+  the input registers and beat multiplexers about 3,500 um2 (estimate), which at 62% needs
+  12 um of a 470 um strip. The rest is for the 256-bit bus fanning out to eight buffers.
+* South strip, 12 um. It holds the overlap-add, combiner, clip and DAC flops, with slot k's
+  logic and pins below column k. Four register stages on about 740 bits a slot, with 64
+  eleven-bit and 64 twelve-bit adders, come to about 1,600 um2 (estimate), 6 um at 62%.
+  The rest is for the tails passed between columns and the north row's samples arriving
+  from above.
+* West strip, 22 um. It holds the clock, ring and scan pins, the clock muxes and clock root,
+  the scheduler and the top's ring node. Its logic is small, and the width serves the clock
+  root and column 0's clock, ring and scan branches.
+* East strip, 12 um. It has no logic of its own. It turns the ring from lo3 to hi0 and
+  brings the rows' scan chains back west.
+
+The die follows from the engine outline (W x H)::
+
+    width  = 22 + 4W + 3 x 12 + 12 = 70 + 4W      = 470 um for W = 100
+    height = 16 + 2H + 12 + 12     = 40 + 2H      = 240 um for H = 100
+
+That is 1.96:1, close to the 2:1 asked. The outline is fixed at RTL freeze from the first
+netlist.
+
+=====  ===================================================  =====
+edge   ports                                                pins
+=====  ===================================================  =====
+north  bs_data, bs_valid, bs_sof, bs_ready                  259
+south  dac_a, dac_b, dac_sof, dac_valid                     517
+west   clk, rst_n, ring_clk, ring_rst_n, scan_clk,          71
+       ring_in, ring_out, test_mode, scan_en, scan_in,
+       scan_out
+=====  ===================================================  =====
+
+The links to the south row and the north row's samples and tails cross the other row's
+engines on M6 and M7. In each column that is 38 link wires and 121 output wires, about 160
+against about 1,560 M7 tracks across a 100 um engine.
+
+
+Clocking
+========
+
+The insertion delay is at most 650 ps from the block's clock pin to any flop or SRAM, and
+380 ps inside an engine. Skew is at most 120 ps block-wide and 60 ps within an engine. We
+plan the tree as follows:
+
+* The top's tree reaches every engine clock pin within 270 ps, and the engine's mean sink
+  latency is at most 290 ps. The latest engine sink is then 270 + 290 + 60/2 = 590 ps, 60 ps
+  below the cap, and 620 ps with the 5% late derate. Inside the engine the latest sink is
+  320 ps, 336 ps derated, against 380 ps.
+* Engine sinks spread over the spread of pin arrivals plus the engine's own 60 ps, so the
+  eight engine clock pins must be reached within 60 ps of each other to stay inside 120 ps.
+* The top's flops are balanced to the engines' mean sink latency, 560 ps.
+* The trunk runs east along the middle channel and branches up and down each vertical
+  channel (and the west strip for column 0) to the clock pins at mid-height on the engines'
+  west edges.
+* SRAM clock pins hang on the register tree.
+
+The cap matches the encoder's and the DAC interface's clocks.
+
+
+Timing budget
+=============
+
+Timing is signed off at SS (0.63 V, 100 C) with 22 ps setup and 8 ps hold uncertainty and
+5% OCV. One pipeline stage at SS has this much room, with RVT library figures at a 40 ps
+input slew (estimate):
+
+==============================================  ======
+item                                            ps
+==============================================  ======
+clock period                                    740.7
+setup uncertainty                               22
+scan flop clock to output                       105
+scan flop setup                                 37
+left for logic and wire                         577
+after the 5% late derate                        549
+==============================================  ======
+
+At about 50 ps a gate with its wire at SS, a stage holds 8 to 10 gate levels once local
+skew is allowed for. A 16 x 12 multiply and its adder tree do not fit one stage, so every
+multiplier output is registered and the adder trees are split.
+
+The SRAMs have typical views only. Their clock to read data is 218 ps in those views, 240 ps
+with the 10% derate that they take, and 305 to 327 ps if the macro is as much slower at SS as
+the kit's cells (1.4 to 1.5 times). SRAM paths therefore keep at least 80 ps of slack, and
+paths through them are estimates.
+
+The top's ports are bs_* 330 ps (input, and output for bs_ready), dac_* 260 ps output with
+flops beside the pins, and ring_* 2.5 ns. The engine's port budgets are the project's own.
+They start from about 60% of the period outside the engine and are derived from the top
+floorplan's distances (see the integration notes).
+
+
+Size
+====
+
+The stitching filter's tap count sets the size, since the filter has 8 x TAPS multiplies.
+TAPS may be 2 to 6 and is planned at 5. The estimates are about 38,000 cells per engine and
+32,000 at the top, 336,000 in all. TAPS = 2 takes about a third off, so each tap is worth
+about 4,700 cells in each engine. Throughput does not depend on it.
+
+A count by unit suggests that the engine may come out nearer 50,000 cells at this clock,
+and the pairing buffer's second symbol adds about 3,100 flops. The first synthesis is
+therefore counted by unit, with scan and timing-driven mapping in. TAPS is then set to come
+nearest 336,000 cells in all, and if the design is still off with TAPS set, the planned size
+is corrected. The engine outline comes from that netlist. The locked cell ceilings are twice
+the estimates, 76,000 and 64,000.
+
+Figures from the first synthesis are in runs/.
+
+
+Late change
+===========
+
+After sign-off the output quantizer changes to round-to-nearest with symmetric saturation,
+``q = (y + 4096) >> 13`` saturated to [-511, 511]. It is made as an ECO on the signed-off
+engine's database with outline and pins unchanged, followed by reassembly of the block and
+a new flat timing run. The engine carries spare cells from its first layout, some of them
+beside the output quantizer. The RTL keeps the signed-off rule.
