@@ -96,9 +96,9 @@ module dmt_backend
   end
 
   // OUTPUT REGISTERS
-  // Samples outside a frame are zero, so nothing unknown leaves before the first frame.
+  // Samples outside a frame, and from the edge where a reset begins, are zero.
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
+    if (sum_valid && rst_sync_n) begin
       smp_data <= quantized;
     end else begin
       smp_data <= '0;
