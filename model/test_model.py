@@ -10,15 +10,26 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import dmt_model as m  # noqa: E402
 from dmt_model import fixed  # noqa: E402
-from dmt_model.transform import bit_reverse  # noqa: E402
+from dmt_model.transform import bit_reverse, lane_rotation  # noqa: E402
 
-# Worst-case error of the fixed-point transform against x_true / 64, in output LSBs.
-# Pairing floors leave at most 1.2 per Z component, step 1 sums four (4.8), and step 2's
-# rotation, floor and coefficient error give at most 12 as a vector at the lanes' input.
-# Each radix-2 stage halves what it receives and adds at most 2.6 (the 0.5 floors of the
-# halving, the twiddle floor of up to 1 per component and 0.5 from the Q14 coefficients),
-# so after five stages the error is at most 12 / 32 + 2.6 * (1 + 1/2 + 1/4 + 1/8 + 1/16).
-FLOAT_TOLERANCE = 12 / 32 + 2.6 * 1.9375
+# Worst-case error of the fixed-point transform against x_true / 64, in output LSBs, for
+# spectra within the pre-emphasis range (components up to 1920).
+# Floors: a vector error at a lane's input reaches any output at most whole, since the lanes
+# only average and rotate. The pairing's floors of T (under 1 per component, halved) and of Z
+# (0.5) leave 1.42 per point, and step 1 sums four (5.66). Step 2's twiddle floor adds 1.42,
+# each of the five lane stages 0.71 (3.54), and the general and octant lane twiddles 1.42 each.
+# Rotations grow what they receive by at most 1.0006, so the floors give at most 13.5.
+# Coefficients: the Q1.10 constants are off by up to 0.49 / 1024 per component. Their effect is
+# a fixed linear map of the spectrum, whose worst case over the input range is COEFFICIENT_BOUND
+# (test_coefficient_error_bound finds 5.23).
+COEFFICIENT_BOUND = 5.3
+FLOAT_TOLERANCE = 13.5 + COEFFICIENT_BOUND
+INPUT_LIMIT = 1920
+
+# Mean error: the halving floors lose 0.25 per component on average, and a constant error
+# after lane stage s reaches the mean of the outputs halved by each later stage. The pairing's
+# and the twiddles' floors add nothing to the mean over all outputs.
+MEAN_ERROR = -0.25 * (1 + 1 / 2 + 1 / 4 + 1 / 8 + 1 / 16)
 
 CORNERS = [(i, q) for i in (-15, 15) for q in (-15, 15)]
 PE_CORNERS = [(r, i) for r in (-256, 255) for i in (-256, 255)]
@@ -61,7 +72,14 @@ def corner_bits(point):
     return [codes[0] >> i & 1 for i in range(4)] + [codes[1] >> i & 1 for i in range(4)]
 
 
-def float_nodes(spectrum):
+def float_twiddle(index, size, quantized):
+    if quantized:
+        cosine, sine = m.twiddle_coefficients(index, size)
+        return complex(cosine, sine) / 1024
+    return np.exp(2j * np.pi * index / size)
+
+
+def float_nodes(spectrum, quantized=False):
     """Float copy of the transform's structure, returning every stored node by name."""
     batch = spectrum.shape[0]
     k = np.arange(128)
@@ -70,7 +88,7 @@ def float_nodes(spectrum):
     odd = spectrum - mirror
     even[:, 0] = 0
     odd[:, 0] = 0
-    rotated = odd * np.exp(2j * np.pi * k / 256)
+    rotated = odd * np.array([float_twiddle(i, 256, quantized) for i in k])
     points = (even + 1j * rotated) / 2
     nodes = {"T": rotated, "Z": points}
 
@@ -81,8 +99,8 @@ def float_nodes(spectrum):
     d1 = 1j * (v[:, 1] - v[:, 3])
     lanes = np.stack([u0 + u1, d0 + d1, u0 - u1, d0 - d1], axis=1)
     nodes["Y step 1"] = lanes.reshape(batch, 128).copy()
-    k1 = np.arange(32)
-    lanes = lanes * np.exp(2j * np.pi * np.outer(np.arange(4), k1) / 128)
+    lanes = lanes * np.array([[float_twiddle(b * k1, 128, quantized) for k1 in range(32)]
+                              for b in range(4)])
     nodes["Y step 2"] = lanes.reshape(batch, 128).copy()
 
     for stage in range(5):
@@ -92,8 +110,16 @@ def float_nodes(spectrum):
             a = lanes[:, :, base + i].copy()
             b = lanes[:, :, base + i + half].copy()
             lanes[:, :, base + i] = (a + b) / 2
-            lanes[:, :, base + i + half] = (a - b) / 2 * np.exp(2j * np.pi * i * (16 // half) / 32)
+            lanes[:, :, base + i + half] = (a - b) / 2
         nodes[f"step 3 stage {stage}"] = lanes.reshape(batch, 128).copy()
+        if stage < 4:
+            for position in range(32):
+                rotation = lane_rotation(stage, position)
+                if rotation == "j":
+                    lanes[:, :, position] *= 1j
+                elif rotation is not None:
+                    lanes[:, :, position] *= float_twiddle(*rotation, quantized)
+            nodes[f"step 3 rotation {stage}"] = lanes.reshape(batch, 128).copy()
 
     order = [bit_reverse(a, 5) for a in range(32)]
     z = lanes[:, :, order].transpose(0, 2, 1).reshape(batch, 128)
@@ -102,6 +128,15 @@ def float_nodes(spectrum):
     samples[:, 1::2] = z.imag
     nodes["x"] = samples
     return nodes
+
+
+def unit_spectra():
+    """One row per input component: X[k] = 1 and X[k] = j for k = 1..127."""
+    basis = np.zeros((254, 128), dtype=complex)
+    for k in range(1, 128):
+        basis[2 * k - 2, k] = 1
+        basis[2 * k - 1, k] = 1j
+    return basis
 
 
 # MAPPER
@@ -218,17 +253,32 @@ def test_parity_error_flagged_and_entry_used_as_read():
 # TRANSFORM
 
 def test_twiddle_convention():
-    assert m.twiddle_coefficients(0, 256) == (16384, 0)
-    assert m.twiddle_coefficients(1, 256) == (16379, 402)
-    assert m.twiddle_coefficients(64, 256) == (0, 16384)
-    assert m.twiddle_coefficients(93, 128) == (-2404, -16207)
-    assert m.twiddle_coefficients(8, 32) == (0, 16384)
+    assert m.twiddle_coefficients(0, 256) == (1024, 0)
+    assert m.twiddle_coefficients(1, 256) == (1024, 25)
+    assert m.twiddle_coefficients(64, 256) == (0, 1024)
+    assert m.twiddle_coefficients(93, 128) == (-150, -1013)
+    assert m.twiddle_coefficients(8, 32) == (0, 1024)
+    assert m.twiddle_coefficients(1, 8) == (724, 724)
     assert m.twiddle((1000, 0), 1, 8) == (707, 707)
     assert m.twiddle((0, 1000), 1, 8) == (-708, 707)
     for value in ((12345, -321), (-32768, 32767)):
         assert m.twiddle(value, 0, 32) == value
         assert m.twiddle(value, 8, 32) == (-value[1], value[0])
         assert m.twiddle(value, 16, 32) == (-value[0], -value[1])
+    for _, _, _, cosine, sine in m.twiddle_table():
+        assert -2048 <= cosine < 2048 and -2048 <= sine < 2048
+
+
+def test_lane_twiddles():
+    octant = {row[2:] for row in m.twiddle_table() if row[:2] == ("step 3", 8)}
+    assert octant == {(0, 1024, 0), (1, 724, 724), (2, 0, 1024), (3, -724, 724)}
+    general = [lane_rotation(1, p) for p in range(32)]
+    assert general[:8] == [(0, 32)] * 8
+    assert general[8:16] == [(2 * r, 32) for r in range(8)]
+    assert general[24:] == [(3 * r, 32) for r in range(8)]
+    assert [p for p in range(32) if lane_rotation(0, p) == "j"] == list(range(24, 32))
+    assert [p for p in range(32) if lane_rotation(2, p) == "j"] == [6, 7, 14, 15, 22, 23, 30, 31]
+    assert all(lane_rotation(4, p) is None for p in range(32))
 
 
 def test_single_subcarrier_is_a_cosine():
@@ -256,9 +306,19 @@ def test_transform_against_float():
         errors.append(np.array(m.inverse_transform(spectrum)) - float_samples(spectrum))
     errors = np.concatenate(errors)
     worst = float(np.max(np.abs(errors)))
-    assert worst <= FLOAT_TOLERANCE
     print(f"transform error: max {worst:.3f} LSB (bound {FLOAT_TOLERANCE:.3f}),"
-          f" mean {errors.mean():.3f}, rms {np.sqrt((errors ** 2).mean()):.3f}")
+          f" mean {errors.mean():.4f} (expected {MEAN_ERROR:.4f}),"
+          f" rms {np.sqrt((errors ** 2).mean()):.3f}")
+    assert worst <= FLOAT_TOLERANCE
+    assert abs(errors.mean() - MEAN_ERROR) < 0.05
+
+
+def test_coefficient_error_bound():
+    basis = unit_spectra()
+    difference = float_nodes(basis, quantized=True)["x"] - float_nodes(basis)["x"]
+    worst = INPUT_LIMIT * float(np.abs(difference).sum(axis=0).max())
+    print(f"coefficient error bound: {worst:.3f} LSB")
+    assert 4 < worst <= COEFFICIENT_BOUND
 
 
 def test_bank_words_layout():
@@ -476,11 +536,7 @@ def test_full_scale_random_stress(taps):
 def test_worst_case_per_node():
     """Drive each stored node to its largest magnitude through the engine and check its width."""
     fixed.reset_peaks()
-    basis = np.zeros((254, 128), dtype=complex)
-    for k in range(1, 128):
-        basis[2 * k - 2, k] = 1
-        basis[2 * k - 1, k] = 1j
-    nodes = float_nodes(basis)
+    nodes = float_nodes(unit_spectra())
 
     choices = [(a, pe) for a in CORNERS for pe in PE_CORNERS]
     values = np.array([complex(*a) * complex(*pe) / 4 for a, pe in choices])

@@ -6,16 +6,17 @@ from .fixed import check, check_complex, pack_fields
 
 LANES = 4
 LANE_POINTS = 32
+LANE_STAGES = 5
 
 
 def twiddle_coefficients(index, size):
-    """Integer pair (C, S) = round(16384 cos, 16384 sin) of angle 2 pi index / size."""
+    """Integer pair (C, S) = round(1024 cos, 1024 sin) of angle 2 pi index / size."""
     angle = 2 * math.pi * (index % size) / size
     return round(TWIDDLE_ONE * math.cos(angle)), round(TWIDDLE_ONE * math.sin(angle))
 
 
 def twiddle(value, index, size):
-    """value * e^{+j 2 pi index / size} with Q14 coefficients, each component floored."""
+    """value * e^{+j 2 pi index / size} with Q1.10 coefficients, each component floored."""
     cosine, sine = twiddle_coefficients(index, size)
     real, imag = value
     return ((real * cosine - imag * sine) >> TWIDDLE_SHIFT,
@@ -56,10 +57,24 @@ def bit_reverse(value, bits):
     return int(format(value, f"0{bits}b")[::-1], 2)
 
 
+def lane_rotation(stage, position):
+    """What follows a lane stage at a position: 'j', a twiddle (index, size), or None."""
+    a0, a1, a2, a3, a4 = (position >> (4 - n) & 1 for n in range(LANE_STAGES))
+    if stage == 0:
+        return "j" if a0 and a1 else None
+    if stage == 1:
+        return ((4 * a2 + 2 * a3 + a4) * (a0 + 2 * a1), LANE_POINTS)
+    if stage == 2:
+        return "j" if a2 and a3 else None
+    if stage == 3:
+        return (a4 * (a2 + 2 * a3), 8)
+    return None
+
+
 def lane_transform(sequence):
-    """32-point radix-2 DIF inverse DFT of one lane, halved each stage, in natural order."""
+    """32-point radix-2^2 DIF inverse DFT of one lane, halved each stage, in natural order."""
     values = list(sequence)
-    for stage in range(5):
+    for stage in range(LANE_STAGES):
         half = 16 >> stage
         for base in range(0, LANE_POINTS, 2 * half):
             for i in range(half):
@@ -71,10 +86,18 @@ def lane_transform(sequence):
                               check(a[1] - b[1], DATA_BITS + 1, "step 3 sum"))
                 values[base + i] = check_complex(
                     (total[0] >> 1, total[1] >> 1), DATA_BITS, f"step 3 stage {stage}")
-                halved = (difference[0] >> 1, difference[1] >> 1)
                 values[base + i + half] = check_complex(
-                    twiddle(halved, i * (16 // half), LANE_POINTS), DATA_BITS,
-                    f"step 3 stage {stage}")
+                    (difference[0] >> 1, difference[1] >> 1), DATA_BITS, f"step 3 stage {stage}")
+        if stage == LANE_STAGES - 1:
+            break
+        for position in range(LANE_POINTS):
+            rotation = lane_rotation(stage, position)
+            value = values[position]
+            if rotation == "j":
+                value = (-value[1], value[0])
+            elif rotation is not None:
+                value = twiddle(value, *rotation)
+            values[position] = check_complex(value, DATA_BITS, f"step 3 rotation {stage}")
     return [values[bit_reverse(a, 5)] for a in range(LANE_POINTS)]
 
 
@@ -107,6 +130,7 @@ def twiddle_table():
     rows = [("pairing", 2 * SUBCARRIERS, k) for k in range(1, SUBCARRIERS)]
     rows += [("step 2", SUBCARRIERS, index) for index in sorted({b * k1 for b in (1, 2, 3)
                                                                 for k1 in range(LANE_POINTS)})]
-    rows += [("step 3", LANE_POINTS, index) for index in range(16)]
+    for stage in (1, 3):
+        used = {lane_rotation(stage, position) for position in range(LANE_POINTS)}
+        rows += [("step 3",) + (size, index) for index, size in sorted(used)]
     return [(use, size, index) + twiddle_coefficients(index, size) for use, size, index in rows]
-

@@ -24,8 +24,8 @@ module dmt_pair_former (
     logic signed [12:0] even_imag;
     logic signed [12:0] odd_real;
     logic signed [12:0] odd_imag;
-    logic signed [15:0] cosine;
-    logic signed [15:0] sine;
+    logic signed [11:0] cosine;
+    logic signed [11:0] sine;
     logic signed [12:0] even_real_delay [2];
     logic signed [12:0] even_imag_delay [2];
     logic signed [13:0] rotated_real;

@@ -8,29 +8,41 @@ module dmt_sdf_stage #(
   input  logic             in_valid,
   input  logic [3:0][15:0] in_real,
   input  logic [3:0][15:0] in_imag,
+  output logic [4:0]       out_position,   // lane position of the output being loaded
   output logic [3:0][15:0] out_real,
   output logic [3:0][15:0] out_imag
 );
 
-  import dmt_twiddle_pkg::twiddle;
-
-  // A block is 2 * DELAY valid inputs. Stages 0 to 2 take two cycles, stages 3 and 4 one.
+  // A block is 2 * DELAY valid inputs. Stage 1 counts whole lane frames and stage 3 blocks
+  // of eight, for the positions of their twiddles.
   localparam int DELAY = 16 >> STAGE;
-  localparam int COUNT_WIDTH = 5 - STAGE;
+  localparam int COUNT_WIDTH = (STAGE == 1) ? 5 : (STAGE == 3) ? 3 : 5 - STAGE;
 
-  // BLOCK COUNT
+  // POSITION
+  // The count runs over valid inputs from reset, so at stage 0 it equals the lane position
+  // k1. The output being loaded is position count - (32 - DELAY), in the count's range.
   logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] count_next;
+  logic [COUNT_WIDTH-1:0] position;
   logic                   second_half;
+  logic                   quarter_turn;
 
-  assign count_next = in_valid ? count + 1'b1 : count;
-  assign second_half = count[COUNT_WIDTH-1];
+  assign second_half = count[4-STAGE];
+  assign position = count + COUNT_WIDTH'(DELAY);
+  assign out_position = 5'(position);
+
+  // Stages 0 and 2 turn their output by j where position bits a(STAGE) and a(STAGE + 1) are
+  // both set. These are held differences in the second half of the first half-block.
+  if (STAGE == 0 || STAGE == 2) begin : g_turn
+    assign quarter_turn = ~second_half & count[3-STAGE];
+  end else begin : g_no_turn
+    assign quarter_turn = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       count <= '0;
-    end else begin
-      count <= count_next;
+    end else if (in_valid) begin
+      count <= count + 1'b1;
     end
   end
 
@@ -44,6 +56,8 @@ module dmt_sdf_stage #(
     logic signed [16:0] sum_imag;
     logic signed [16:0] difference_real;
     logic signed [16:0] difference_imag;
+    logic signed [15:0] turned_real;
+    logic signed [15:0] turned_imag;
     logic [31:0]        delay_in;
     logic [31:0]        delay_out;
 
@@ -54,7 +68,7 @@ module dmt_sdf_stage #(
 
     // BUTTERFLY
     // In the second half the held value is A = v[i] and the new one B = v[i + DELAY].
-    // (A + B) / 2 leaves at once and (A - B) / 2 waits in the delay line for its twiddle.
+    // (A + B) / 2 leaves at once and (A - B) / 2 waits in the delay line.
     assign sum_real = held_real + new_real;
     assign sum_imag = held_imag + new_imag;
     assign difference_real = held_real - new_real;
@@ -75,78 +89,12 @@ module dmt_sdf_stage #(
     );
 
     // OUTPUT
-    if (STAGE < 3) begin : g_two_cycle
-      logic               second_half_delay;
-      logic signed [15:0] half_sum_real;
-      logic signed [15:0] half_sum_imag;
-      logic signed [15:0] rotated_real;
-      logic signed [15:0] rotated_imag;
+    assign turned_real = quarter_turn ? -held_imag : held_real;
+    assign turned_imag = quarter_turn ? held_real : held_imag;
 
-      if (STAGE < 2) begin : g_general
-        localparam logic [7:0] STEP = 8'(128 / DELAY);
-
-        logic [7:0]         table_index;
-        logic signed [15:0] cosine;
-        logic signed [15:0] sine;
-
-        // TWIDDLE TABLE
-        // Position i of the first half puts out the held v[i + DELAY], whose twiddle is
-        // W32^(i * 16 / DELAY), entry 128 i / DELAY. The register follows count_next, so it
-        // holds the entry of the current position. Each lane has its own copy, because one
-        // register could not drive eight multipliers in time.
-        assign table_index = STEP * 8'(count_next[COUNT_WIDTH-2:0]);
-
-        always_ff @(posedge clk) begin
-          {cosine, sine} <= twiddle(table_index);
-        end
-
-        dmt_twiddle_mult #(
-          .WIDTH        (16),
-          .RESULT_WIDTH (16)
-        ) u_rotate (
-          .clk          (clk),
-          .operand_real (held_real),
-          .operand_imag (held_imag),
-          .cosine       (cosine),
-          .sine         (sine),
-          .result_real  (rotated_real),
-          .result_imag  (rotated_imag)
-        );
-      end else begin : g_octant
-        dmt_twiddle_octant u_rotate (
-          .clk          (clk),
-          .operand_real (held_real),
-          .operand_imag (held_imag),
-          .octant       (count[1:0]),
-          .result_real  (rotated_real),
-          .result_imag  (rotated_imag)
-        );
-      end
-
-      always_ff @(posedge clk) begin
-        second_half_delay <= second_half;
-        half_sum_real <= sum_real[16:1];
-        half_sum_imag <= sum_imag[16:1];
-        out_real[b] <= second_half_delay ? half_sum_real : rotated_real;
-        out_imag[b] <= second_half_delay ? half_sum_imag : rotated_imag;
-      end
-    end else begin : g_one_cycle
-      logic signed [15:0] rotated_real;
-      logic signed [15:0] rotated_imag;
-
-      // Stage 3 turns position 1 by j, stage 4 has no twiddle.
-      if (STAGE == 3) begin : g_quarter
-        assign rotated_real = count[0] ? -held_imag : held_real;
-        assign rotated_imag = count[0] ? held_real : held_imag;
-      end else begin : g_none
-        assign rotated_real = held_real;
-        assign rotated_imag = held_imag;
-      end
-
-      always_ff @(posedge clk) begin
-        out_real[b] <= second_half ? sum_real[16:1] : rotated_real;
-        out_imag[b] <= second_half ? sum_imag[16:1] : rotated_imag;
-      end
+    always_ff @(posedge clk) begin
+      out_real[b] <= second_half ? sum_real[16:1] : turned_real;
+      out_imag[b] <= second_half ? sum_imag[16:1] : turned_imag;
     end
   end
 

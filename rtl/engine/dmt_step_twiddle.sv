@@ -27,8 +27,8 @@ module dmt_step_twiddle (
     localparam logic [7:0] STEP = 8'(2 * b);
 
     logic [7:0]         table_index;
-    logic signed [15:0] cosine;
-    logic signed [15:0] sine;
+    logic signed [11:0] cosine;
+    logic signed [11:0] sine;
     logic signed [15:0] rotated_real;
     logic signed [15:0] rotated_imag;
 

@@ -1,4 +1,4 @@
-// Complex multiply by a Q1.14 twiddle with registered products and an unregistered sum.
+// Complex multiply by a Q1.10 twiddle with registered products and an unregistered sum.
 module dmt_twiddle_mult #(
   parameter int WIDTH = 16,
   parameter int RESULT_WIDTH = 16
@@ -6,13 +6,13 @@ module dmt_twiddle_mult #(
   input  logic                           clk,
   input  logic signed [WIDTH-1:0]        operand_real,
   input  logic signed [WIDTH-1:0]        operand_imag,
-  input  logic signed [15:0]             cosine,
-  input  logic signed [15:0]             sine,
+  input  logic signed [11:0]             cosine,
+  input  logic signed [11:0]             sine,
   output logic signed [RESULT_WIDTH-1:0] result_real,
   output logic signed [RESULT_WIDTH-1:0] result_imag
 );
 
-  localparam int PRODUCT_WIDTH = WIDTH + 16;
+  localparam int PRODUCT_WIDTH = WIDTH + 12;
 
   logic signed [PRODUCT_WIDTH-1:0] real_cosine;
   logic signed [PRODUCT_WIDTH-1:0] imag_sine;
@@ -34,7 +34,7 @@ module dmt_twiddle_mult #(
   assign sum_real = real_cosine - imag_sine;
   assign sum_imag = real_sine + imag_cosine;
 
-  assign result_real = sum_real[RESULT_WIDTH+13:14];
-  assign result_imag = sum_imag[RESULT_WIDTH+13:14];
+  assign result_real = sum_real[RESULT_WIDTH+9:10];
+  assign result_imag = sum_imag[RESULT_WIDTH+9:10];
 
 endmodule

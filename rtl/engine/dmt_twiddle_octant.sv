@@ -8,38 +8,36 @@ module dmt_twiddle_octant (
   output logic signed [15:0] result_imag
 );
 
-  // round(16384 cos(pi / 4))
-  localparam logic signed [15:0] DIAGONAL = 16'sd11585;
-  localparam logic signed [15:0] DIAGONAL_NEGATIVE = -16'sd11585;
+  // round(1024 cos(pi / 4))
+  localparam logic signed [11:0] DIAGONAL = 12'sd724;
 
   logic [1:0]         octant_delay;
   logic signed [15:0] plain_real;
   logic signed [15:0] plain_imag;
   logic signed [15:0] negative_imag;
-  logic signed [30:0] real_diagonal;
-  logic signed [30:0] real_diagonal_negative;
-  logic signed [30:0] imag_diagonal;
-  logic signed [31:0] difference;
-  logic signed [31:0] sum;
-  logic signed [31:0] negative_sum;
+  logic signed [26:0] real_diagonal;
+  logic signed [26:0] imag_diagonal;
+  logic signed [27:0] difference;
+  logic signed [27:0] sum;
+  logic signed [27:0] sum_less;
 
   // PRODUCTS
-  // With C = S = 16384 / sqrt(2) up to sign, three constant products cover n = 1 and 3.
-  // n = 0 and 2 are exact and bypass them.
+  // n = 0 and 2 are exact and bypass the products.
   always_ff @(posedge clk) begin
     octant_delay <= octant;
     plain_real <= operand_real;
     plain_imag <= operand_imag;
     negative_imag <= -operand_imag;
     real_diagonal <= operand_real * DIAGONAL;
-    real_diagonal_negative <= operand_real * DIAGONAL_NEGATIVE;
     imag_diagonal <= operand_imag * DIAGONAL;
   end
 
   // SUMS
+  // For n = 3 the real part is floor(-(P + Q) / 1024), taken as the complement of
+  // floor((P + Q - 1) / 1024), which saves negating the sum.
   assign difference = real_diagonal - imag_diagonal;
   assign sum = real_diagonal + imag_diagonal;
-  assign negative_sum = real_diagonal_negative - imag_diagonal;
+  assign sum_less = real_diagonal + imag_diagonal - 28'sd1;
 
   always_comb begin
     case (octant_delay)
@@ -48,16 +46,16 @@ module dmt_twiddle_octant (
         result_imag = plain_imag;
       end
       2'd1: begin
-        result_real = difference[29:14];
-        result_imag = sum[29:14];
+        result_real = difference[25:10];
+        result_imag = sum[25:10];
       end
       2'd2: begin
         result_real = negative_imag;
         result_imag = plain_real;
       end
       default: begin
-        result_real = negative_sum[29:14];
-        result_imag = difference[29:14];
+        result_real = ~sum_less[25:10];
+        result_imag = difference[25:10];
       end
     endcase
   end
