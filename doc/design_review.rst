@@ -87,7 +87,7 @@ First review
        about 64 more.
      - moderate
      - Budget a whole symbol of points for the pairing and no output transpose (doubled
-       later, see below).
+       by later change 1).
      - first synthesis cell report by unit (runs/)
    * - 10
      - lo k and hi k are four ring nodes apart and loaded coefficients at their own
@@ -216,7 +216,7 @@ The fixed plan was reviewed again in the same way, and six more cases were found
      - moderate
      - The apply travels with its frame and loads the coefficients when that frame's first
        prefix beat enters the filter. A stopped lane still gets the apply round, carried by
-       zero frames.
+       zero frames. Later change 3 takes the copy at the frame's start.
      - engine run apply, top run coef_change
    * - 6
      - ring_rst_n cleared run, stopping a lane that should keep running, and could set words
@@ -226,24 +226,52 @@ The fixed plan was reviewed again in the same way, and six more cases were found
        are untouched by ring_rst_n and apply, and reads return the main copies.
      - top run reset_ring
 
-Later change
-============
+Later changes
+=============
 
-The pairing buffer holds two symbols of points, 2 x 128 x 24 = 6,144 flops, instead of the
-plan's one symbol of about 3,000. The mapper writes points in natural order and the
-transform reads them during the next frame, while the next symbol is being written. With a
-single buffer, entry 1 of row 0 (point 1, paired with point 127) is read in cycle 31 of that
-read window but overwritten in cycle 0 of the next symbol's writes.
+Changes made after the reviews, while the design was built, are kept here with the case
+that made each necessary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 8 34 20
+   :widths: 4 34 8 34 20
 
-   * - failing case
+   * - #
+     - failing case
      - severity
      - fix
      - covered by
-   * - A single pairing buffer is overwritten before it is read, corrupting every symbol.
+   * - 1
+     - A single pairing buffer is overwritten before it is read. The mapper writes points
+       in natural order and the transform reads them during the next frame, while the next
+       symbol is written. Point 1, paired with point 127, is read in cycle 31 of that read
+       window but overwritten in cycle 0 of the next symbol's writes, so every symbol is
+       corrupted.
      - serious
-     - Double buffer of two symbols of points, about 3,100 flops more.
+     - A double buffer of two symbols of points, 2 x 128 x 24 = 6,144 flops, instead of the
+       plan's one symbol of about 3,000.
      - engine runs typical and maxload, first synthesis cell report by unit (runs/)
+   * - 2
+     - The first transform, synthesized alone with the project's synthesis script, came to
+       82,768 cells, most of them in fifteen general twiddle multipliers with 16-bit
+       constants (16 x 16 products). The transform alone was more than twice the engine
+       estimate of 38,000 cells.
+     - serious
+     - Transform revision 2. Twiddles use Q1.10 constants (12 bits) everywhere, and each
+       lane is a radix-2^2 pipeline. The twiddles of stages 0 and 1, and of stages 2 and 3,
+       merge into one general multiplier and one octant multiplier per lane, and the factors
+       j between them are exact. Eleven general multipliers remain, with 16 x 12 products
+       (13 x 12 in the pairing), and the transform alone came to 54,198 cells at the same
+       constraints. The specification's Transform section gives the arithmetic.
+     - model checks against a floating-point transform (4.2 LSB seen, bound 18.8) and of
+       the lane structure and node widths, engine runs typical and maxload
+   * - 3
+     - The filter loaded the staged coefficient copy when the apply frame's first prefix
+       beat reached it, about 135 cycles after the frame started. Apply busy clears soon
+       after the round's last pulse, so a host that wrote new COEF values right after it
+       could change an engine's staged copy before that engine's apply frame reached the
+       filter, and the frame used a mixture of the applied set and the next one.
+     - moderate
+     - The engine copies the staged set in the first cycle of the apply frame and carries
+       the copy with the frame to the filter.
+     - engine run apply (COEF writes right after each apply), top run coef_change

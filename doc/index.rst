@@ -11,5 +11,5 @@ Its documents are:
   outcome wherever requests meet.
 * `Integration notes <integration.rst>`_, what the encoder, the DAC interface, the ring
   host and the chip's power grid must provide.
-* `Design review <design_review.rst>`_, the failing cases found in the plan and what covers
-  each.
+* `Design review <design_review.rst>`_, the failing cases found in the plan and in later
+  changes, and what covers each.

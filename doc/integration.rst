@@ -74,7 +74,9 @@ it.
 * A command that reaches the main domain completes later. The host reads CONTROL bit 2
   (command busy) clear before the next top command, TAB_CMD bit 0 clear before the next
   table command, and CONTROL bit 1 (apply busy) clear before writing beyond the top after
-  an apply. Anything sent while busy is refused, and the refused bits show it.
+  an apply. Anything sent while busy is refused, and the refused bits show it. COEF writes
+  for the next change may follow as soon as apply busy has cleared, because every engine's
+  apply frame has taken its copy by then.
 * Configure after rst_n. rst_n resets run, words per symbol, the coefficients in use and
   the main-domain flags, and keeps the ring registers and the tables. After rst_n the host
   waits until command busy and every TAB_CMD busy read 0, then writes every COEF register,
@@ -82,7 +84,8 @@ it.
   its next pair with bs_sof.
 * After ring_rst_n the host waits three ring cycles before its first frame. The lane runs
   on, but the coefficient shadows are back at the pass-through, so the host writes every
-  COEF register again before the next apply.
+  COEF register again before the next apply. WPS shows the values in use once command busy
+  has cleared after the reset.
 * Words per symbol and the loading fields change only while the lane is stopped and
   drained. One way is to hold the encoder at a pair boundary, let the stored symbols play
   out (the underrun flag is then set and should be cleared), stop, make the changes, start
@@ -126,6 +129,10 @@ the engine from or to a pin is one flop and its wire. The budgets start from abo
 the period outside the engine and are derived port by port from the top floorplan's
 distances between the engine pins and the top's registers. Paths through the SRAMs rest on
 typical-only views and are estimates.
+
+lnk_ready and ring_out pass through a reset gate after their flop (see the specification,
+Engine). hi3's ring_out drives the top's ring_out pin with no register in the top, so its
+budget covers the wire from hi3 to the west edge.
 
 The budget figures are written by the flow from the top floorplan and are listed here after
 the first full pass.

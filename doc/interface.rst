@@ -4,7 +4,8 @@ Interface
 
 Both levels have a main domain on clk and a ring domain on ring_clk, and every port below
 belongs to one of them. Inputs are sampled and outputs launched at the rising edge of their
-clock. The arithmetic, the schedule and the ring framing that these ports and registers
+clock, and a cycle is numbered by the rising edge at which the receiving side samples the
+port. The arithmetic, the schedule and the ring framing that these ports and registers
 follow are in the specification. A transfer on a valid and ready pair happens at an edge
 where both are high, and the sender holds its data while ready is low.
 
@@ -62,13 +63,16 @@ Start, skip and apply
 Outputs
 -------
 
-* With sym_start in cycle t, smp_sof and beat 0 appear at the output in cycle t + L, and
-  beats 1 to 35 follow in consecutive cycles. Beat b carries samples 8b to 8b+7 of the
-  288-sample output, prefix included. smp_data is 0 in every other cycle.
-* tail_data changes in cycle t + L + 8 of every frame, to that frame's quantized tail (0 for
-  a zero frame), and then holds for 36 cycles.
-* L is fixed by the engine's pipeline and is the same for every symbol. Its value is entered
-  here when the engine RTL is complete.
+* With sym_start in cycle t (sampled high by the engine at edge t), smp_sof and beat 0 come
+  in cycle t + L (sampled by the receiver at edge t + L, launched at edge t + L - 1), with
+  L = 139. Beats 1 to 35 follow in consecutive cycles. Beat b carries samples 8b to 8b+7
+  of the 288-sample output, prefix included. smp_data is 0 in every other cycle.
+* L is the same for every frame, real or zero. It is made up of 14 cycles from the port to
+  the transform's first point, 118 through the transform to its done pulse and 7 from there
+  to the output port, port registers included.
+* tail_data changes with beat 8 of every frame, in cycle t + L + 8, to that frame's
+  quantized tail (0 for a zero frame), and then holds for 36 cycles.
+* smp_data, smp_sof and tail_data are 0 from the first edge after rst_n asserts.
 
 
 Top ports
@@ -83,7 +87,8 @@ ring_clk    in   1     west             ring clock
 ring_rst_n  in   1     west             ring reset, active low
 scan_clk    in   1     west             shift clock
 ring_in     in   9     west   ring_clk  ring bytes
-ring_out    out  9     west   ring_clk  ring bytes, nine ring_clk cycles after ring_in
+ring_out    out  9     west   ring_clk  ring bytes, nine ring_clk cycles after ring_in,
+                                        straight from hi3's ring_out
 test_mode   in   1     west   static    1 in shift mode, selects scan_clk on both trees
 scan_en     in   1     west   static    scan shift and clock-gate test enable
 scan_in     in   23    west   scan_clk  bits 8:0 the north row's chains, 17:9 the south
@@ -106,8 +111,9 @@ Bit stream
 * A word is taken when bs_valid and bs_ready are high at an edge. Word order, bs_sof and the
   framing flag are as the specification's Splitter section gives them.
 * bs_ready is low while rst_n is asserted, falling at once when it asserts, while both
-  subbands are at 0 words per symbol, and when the next word's engine buffer is full. It can
-  also be low for a cycle while a buffer is nearly full.
+  subbands are at 0 words per symbol, while a WPS write is being taken in (see Commands at
+  the top), and when the next word's engine buffer is full. It can also be low for a cycle
+  while a buffer is nearly full.
 * Both words-per-symbol values are 0 after rst_n, so bs_ready stays low after a reset until
   the host has written WPS.
 
@@ -152,12 +158,12 @@ ring-domain registers to the values shown, and rst_n clears the main-domain flag
      - TAB_DATA0
      - rw
      - 0
-     - bits 3:0 loading, bits 12:4 pe_re
+     - bits 3:0 loading, bits 12:4 pe_re. Reads return the value written or the last read result
    * - 0x12
      - TAB_DATA1
      - rw
      - 0
-     - bits 8:0 pe_im, bit 15 parity (read result only, ignored on write)
+     - bits 8:0 pe_im, bit 15 parity. Bit 15 is set only by a read result, and a write clears it
    * - 0x13
      - TAB_CMD
      - w
@@ -181,11 +187,17 @@ ring-domain registers to the values shown, and rst_n clears the main-domain flag
 
 * A COEF write updates the shadow, and the main domain then copies all shadows into its
   staged copy. The filter uses the staged copy from the next apply on.
-* A table write stores loading values above 8 as 8 and computes the parity itself. A table
-  read returns the stored entry with its parity bit and does not check it.
-* TAB_CMD busy is high from an accepted command until it completes, and while the main
-  domain is in reset (see Resets). refused is set by any command
-  written while busy and stays set until the next accepted command.
+* A table command (TAB_CMD written with 1 or 2) is accepted while busy is low. The node
+  then copies TAB_ADDR, TAB_DATA0 and TAB_DATA1 for it, with a loading above 8 taken as 8
+  (TAB_DATA0 itself keeps the value written). A write stores that entry with a parity bit
+  computed from it. A read returns the stored entry into TAB_DATA0 and TAB_DATA1 with its
+  parity bit in bit 15 and does not check it.
+* TAB_CMD busy is high from an accepted command until the main domain acknowledges it, and
+  while the main domain is in reset (see Resets). refused is written at every command, set
+  if busy was high and cleared otherwise, so it shows whether the last command was taken.
+* A command runs in three consecutive cycles that the datapath leaves free (see the
+  specification, Tables). In a running lane it completes within one frame of reaching the
+  main domain, and while stopped at once.
 * STATUS flags are sticky in the main domain and read through synchronizers. Writing 1 to a
   bit sends a clear for that flag.
 
@@ -218,7 +230,7 @@ The top's node is at position 0. The same rules for widths and unlisted addresse
      - WPS
      - rw
      - 0 (rst_n)
-     - bits 2:0 the low subband's words per symbol, bits 6:4 the high subband's, values above 4 taken as 4. Reads return the main copies
+     - bits 2:0 the low subband's words per symbol, bits 6:4 the high subband's, values above 4 taken as 4. Reads return the node's copy of the values in use
    * - 0x02
      - STATUS
      - r, w1c
@@ -235,14 +247,21 @@ The top's node is at position 0. The same rules for widths and unlisted addresse
      - constant
      - bits 3:0 TAPS, bits 7:4 the number of engines (8)
 
-* Commands cross to the main domain one at a time. They are start, stop, clear clip count, a
-  WPS write, a STATUS write with bit 0 or 1 set, and a CLIPS write. command busy is high from
-  an accepted command until the main domain acknowledges it, and while the main domain is in
-  reset. After either reset the node also reads the main copies back once, with command busy
-  high, and WPS reads 0 until that has landed.
-* A command written while command busy is high is refused. It has no effect and sets
-  refused, which stays set until the next accepted command or apply. A WPS write that
-  reaches the main domain while running is refused in the same way.
+* Commands cross to the main domain one at a time, on one request and acknowledge pair.
+  They are start, stop, clear clip count, a WPS write, a STATUS write with bit 0 or 1 set,
+  and a CLIPS write. command busy is high from an accepted command until the main domain's
+  acknowledge has come back, and while the main domain is in reset. The acknowledge comes
+  once the command has taken effect, for a WPS write once the splitter uses the new values.
+* A command written while command busy is high, which includes the main domain being in
+  reset, is refused. It has no effect and sets refused. An apply written while the main
+  domain is in reset is refused the same way. A WPS write that reaches the main domain while
+  the scheduler is running has no effect and sets refused when its acknowledge returns.
+  refused stays set until the next accepted command or apply.
+* WPS reads the node's copy of the main values, which the node updates with every
+  acknowledge. rst_n clears the copy with the main values. ring_rst_n keeps it, and after
+  ring_rst_n the node reads the main values back once on the command pair, with command busy
+  high, before it takes a command. Until that has landed, WPS reads the copy as it was
+  before the reset.
 * running is high from the start command's arrival in the main domain until the scheduler
   has stopped after a stop.
 * apply busy is high from an accepted apply until the scheduler has run the apply round
@@ -278,9 +297,10 @@ Tables
    * - Table command while one is busy
      - Refused. TAB_CMD bit 1 is set and nothing else changes.
    * - Write to TAB_ADDR, TAB_DATA0 or TAB_DATA1 while busy
-     - The register is written. The command in flight uses the values copied when it was
-       accepted. A table read's result overwrites TAB_DATA0 and TAB_DATA1 when it
-       completes, so a write to them during a read is lost.
+     - The register is written (a TAB_DATA1 write also clears bit 15). The command in
+       flight uses the values copied when it was accepted. A table read's result overwrites
+       TAB_DATA0, TAB_DATA1 and bit 15 when it completes, so a write to them during a read
+       is lost, and the result wins over a write in the same ring cycle.
    * - Table command while the engine's main domain is in reset
      - busy reads 1 and the command is refused.
 
@@ -295,16 +315,17 @@ Coefficients and apply
      - outcome
    * - COEF write
      - The shadow holds the value when the frame emerges at ring_out, and the staged copy
-       within three more ring cycles. A write that meets a copy still in flight sends one
-       more copy after the acknowledge, so the staged copy always ends equal to the
-       shadows. The output does not change until an apply.
+       after one round trip of the crossing, a few ring cycles. A write that meets a copy
+       still in flight sends one more copy after the acknowledge, so the staged copy always
+       ends equal to the shadows. The output does not change until an apply.
    * - Apply while running
-     - sym_apply goes with the sym_start pulses of slots 0 to 3 of the next round. Those
-       four symbols of each subband and all later ones, with their tails, use the staged
-       copy. Earlier symbols keep the old coefficients.
+     - sym_apply goes with the sym_start pulses of slots 0 to 3 of the next round. Each
+       engine takes its staged copy at the start of that frame. Those four symbols of each
+       subband and all later ones, with their tails, use the copy taken. Earlier symbols
+       keep the old coefficients.
    * - Apply while stopped
      - sym_apply goes alone and zero frames carry it. The first symbol after the next start
-       uses the staged copy.
+       uses the copy that those frames took.
    * - Apply round meeting a zero round
      - The zero frames carry the apply, and the switch point is the same.
    * - Any write beyond the top node (a COEF write among them) while apply busy
@@ -326,9 +347,12 @@ Coefficients and apply
    * - COEF write after ring_rst_n alone
      - The other shadows are back at the pass-through and are copied with it, so the host
        writes every COEF again before the next apply.
-   * - Staged copy updated in the cycle in which an apply frame's first prefix beat enters
-       the filter (engine level)
-     - The filter loads either the old or the new staged copy, whole. The order is free.
+   * - COEF write that reaches an engine after its apply frame has started and before that
+       frame reaches the filter (a write right after apply busy clears)
+     - The apply frame keeps the copy it took at its start. The new value waits in the
+       staged copy for the next apply.
+   * - Staged copy updated in the first cycle of an apply frame (engine level)
+     - The frame takes the staged copy as it was before the update, whole.
 
 Commands at the top
 -------------------
@@ -339,21 +363,35 @@ Commands at the top
 
    * - case
      - outcome
-   * - WPS write while running
+   * - WPS write while running (CONTROL bit 0 high, which includes a stop not yet
+       completed)
      - Refused. Both values are unchanged and CONTROL bit 3 is set.
    * - WPS write while stopped
-     - The splitter stops taking words, lets the word in its input register land, takes the
-       new values and goes on at the first word of the pair of the slot it had reached. Words
-       of a pair that was only partly delivered are not withdrawn, so the host changes WPS
-       only at a pair boundary. command busy is high until the values are in use.
-   * - Command while command busy
-     - Refused, CONTROL bit 3 is set.
+     - Accepted, in these steps:
+
+       #. bs_ready falls, and words already taken land as before.
+       #. The splitter takes both values, each above 4 taken as 4. The next word goes to the
+          first word of the pair of the slot it had reached, which is the lo engine's first
+          word, or the hi engine's when the new low value is 0. The splitter keeps its place
+          in the stream and does not wait for bs_sof.
+       #. The acknowledge follows, command busy clears and bs_ready rises again (unless both
+          values are 0).
+
+       Words already in the engine buffers, links and symbol stores stay. Complete symbols
+       among them play at the next start, and the scheduler's enabled subbands follow the
+       new values from then on. Words of a pair that was only partly delivered are not
+       withdrawn, so the host changes WPS only at a pair boundary.
+   * - Command while command busy or while the top's main domain is in reset
+     - Refused, CONTROL bit 3 is set. An apply is not a command and is refused only while
+       apply busy or in reset.
    * - Start while running, stop while stopped
      - Accepted, with no effect.
-   * - Start before a stop has completed
+   * - Start that reaches the main domain before the scheduler has stopped after a stop
      - The stop is cancelled and the schedule goes on without a gap.
    * - Stop during a zero round
-     - The scheduler stops at the first count 0 with no zero round in progress.
+     - The scheduler stops at the next count 0 as usual and keeps the zero slots still
+       owed. After the next start they run first, from slot 0, and then the slot that ran
+       short is checked again (see the specification, Underrun and the zero round).
    * - Clear of a STATUS flag in the cycle in which it is set again
      - The flag stays set.
    * - Clear of the clip count while samples are clipped
@@ -414,6 +452,9 @@ Resets
      - Each node still drops the bytes of the first two ring_clk edges after the rise. A
        frame cut this way executes nowhere, and its remaining bytes pass on unchanged. The
        host starts its first frame at least three cycles after the rise.
+   * - Top command cut by ring_rst_n
+     - The command is carried out or not, which is free, and its acknowledge may be lost.
+       The read-back after the reset makes WPS show the values in use.
    * - Table command cut by either reset
      - The command is abandoned and busy clears. A write leaves the entry old or new, and a
        read leaves TAB_DATA0 and TAB_DATA1 unchanged (or reset, for ring_rst_n).

@@ -74,10 +74,11 @@ The start command sets a run request. The scheduler starts at count 0 once every
 a complete symbol pair, that is, both engines of each slot have at least one complete symbol
 delivered and not yet started. A subband at 0 words per symbol counts as holding one.
 
-The stop command clears the run request. The scheduler stops at the next count 0 at which
-no zero round is in progress, so the last slot served is slot 3 and no symbol is skipped. A
-start continues at slot 0, and the stream continues in order. A start that arrives before
-the scheduler has stopped cancels the stop.
+The stop command clears the run request, and the scheduler stops at the next count 0. The
+last slot served is therefore slot 3, and a later start continues at slot 0 with the stream
+in order. A start that reaches the scheduler before that count 0 cancels the stop, and the
+schedule goes on without a gap. The scheduler counts as running from the start command's
+arrival until it has stopped.
 
 Underrun and the zero round
 ---------------------------
@@ -90,6 +91,13 @@ with the normal check. Each slot gives up exactly one symbol time, so slot order
 pairing are kept, and the late symbol plays as soon as it is complete. The sticky underrun
 flag is set, and a zero round can follow another.
 
+A stop does not wait for a zero round to end. The scheduler stops at the next count 0 as
+usual and keeps the number of zero slots still owed. After the next start these run first,
+from slot 0, and the slot that ran short then gets the normal check. For example, an
+underrun at slot 2 gives zero symbols at slots 2 and 3. If a stop lands then, the next start
+gives zero symbols at slots 0 and 1 and then checks slot 2 again. Slot order and pairing
+are kept across the stop.
+
 With sym_start, sym_skip makes the engine send a zero symbol. It has smp_sof and zero
 samples and tail, and the engine reads neither its symbol store nor its tables for it.
 
@@ -99,21 +107,31 @@ Apply
 An apply request from the top's ring node makes the scheduler raise sym_apply to all eight
 engines at the four slot times of the next round that begins at count 0. The pulse goes
 with sym_start where the schedule raises one and alone otherwise, so a stopped lane applies
-too. The engine carries the apply with that frame through its pipeline and loads the
-filter's coefficients from its staged copy when the frame's first prefix beat enters the
-filter. The same symbols of all eight engines switch together, and a stopped lane switches
-once the symbols in flight have passed. The scheduler acknowledges the request after the
-round's last pulse.
+too. The scheduler acknowledges the request with the round's last pulse.
+
+An engine copies its staged coefficients in the first cycle of the frame that carries the
+apply and carries that copy with the frame through its pipeline. The filter loads it when
+the frame's first prefix beat enters, so the frame's 288 outputs and its tail use the new
+set, and later frames keep it. The same symbols of all eight engines switch together, and
+a stopped lane switches once the symbols in flight have passed.
+
+The copy is taken at the frame's start because the frame needs about 135 cycles to reach
+the filter. Apply busy clears a few ring cycles after the round's last pulse, and a host
+that writes COEF registers right after that can change an engine's staged copy in that
+time. Had the filter read the staged copy on arrival, the apply frame would have used a
+mixture of the old and the new set.
 
 Engine frames
 -------------
 
-Each engine has a 36-cycle frame counter. rst_n stops it, and the first sym_start or
-sym_apply after reset starts it at phase 0, so no frame is ever cut short. From then on it
-runs freely, and every later sym_start or sym_apply falls on phase 0. Every frame runs
-through the whole pipeline. A frame without sym_start, or with sym_skip, carries zeros, and
-only frames started by sym_start produce smp_sof. Because zero frames keep flowing, the
-pipeline flushes itself.
+Each engine has a 36-cycle frame counter. rst_n stops it, and no frame runs until the
+first sym_start or sym_apply after reset, which starts the counter at phase 0. No frame is
+therefore ever cut short, and the engine outputs zeros until then. From then on the counter
+runs freely, and every later sym_start or sym_apply must fall on phase 0, a whole number of
+frames after the first (the RTL asserts this). Every frame runs through the whole
+pipeline. A frame without sym_start, or with sym_skip, carries zeros, and only frames
+started by sym_start produce smp_sof. Because zero frames keep flowing, the pipeline
+flushes itself.
 
 Throughput
 ----------
@@ -152,11 +170,16 @@ Data flows through the engine in this order:
 #. Output quantizer, in the module ``dmt_quantizer``, used for the samples and the tail.
 
 Every engine port is registered at the boundary (inputs go into a flop first, outputs come
-straight from a flop), and every SRAM's read data goes straight into a flop. lnk_ready is
-the one exception, since it is ANDed with the reset synchronizer's output after its flop so
-that no beat is taken at the edge where a reset begins. ring_in is the other, since it
-feeds the ring node's logic ahead of its one register, so that each node delays a byte by
-one ring_clk cycle.
+straight from a flop), and every SRAM's read data goes straight into a flop. There are three
+exceptions:
+
+* lnk_ready is ANDed after its flop with the output of a reset synchronizer of its own, fed
+  by rst_n, so that no beat is taken at the edge where a reset begins. The separate copy
+  keeps the port path off the main reset tree.
+* ring_in feeds the ring node's logic ahead of its one register, so that each node delays a
+  byte by one ring_clk cycle.
+* ring_out is ANDed after its flop with the ring domain's synchronized reset, so that it is
+  idle from the edge where ring_rst_n asserts.
 
 The arithmetic below is two's complement throughout, and ``>>`` is an arithmetic right shift
 (floor). The widths given cannot overflow for any table contents, so there is no internal
@@ -184,9 +207,13 @@ Tables
 * In a real frame both RAMs read word c in frame cycle c, for c = 0 to 31. A parity error
   on such a read sets the sticky parity flag, and the entry is used as read.
 * Ring accesses to the tables run in the cycles that the datapath leaves free, frame cycles
-  32 to 35 of a real frame and every cycle of a zero frame. The RAMs have no write mask,
-  so a ring write of one entry is a read of its word and a write of the merged word. Both
-  happen in one free window, and no datapath read ever falls between them.
+  32 to 35 of a real frame, every cycle of a zero frame and every cycle before the first
+  frame. The RAMs have no write mask, so a ring write of one entry is a read of its word
+  and a write of the merged word. The read, the word's capture in its flop and the write
+  take three consecutive cycles, and the sequence starts only when none of the three meets
+  a datapath read. In a real frame it therefore falls in frame cycles 32 to 34, or 33 to 35
+  when the command arrives late, and no datapath read ever falls between the read and the
+  write. A ring read of an entry uses the same three cycles.
 
 Unpacker and mapper
 -------------------
@@ -223,16 +250,23 @@ and ``x = x_true / 64``, where ``x_true[n]`` is the unnormalized inverse DFT
 (``sum of Xfull[k] e^{+j 2 pi k n / 256}``) of the Hermitian spectrum with Xfull[k] = X[k]
 and Xfull[256-k] = conj(X[k]) for k = 1 to 127 and zero at DC and Nyquist.
 
-A twiddle is ``twiddle(v, i, N) = ((vr*C - vi*S) >> 14, (vr*S + vi*C) >> 14)`` with
-``C = round(16384*cos(2*pi*i/N))`` and ``S = round(16384*sin(2*pi*i/N))``, rounding half to
-even as Python's ``round()`` does. It multiplies v by e^{+j 2 pi i / N}. Twiddles whose C or S
-is 0 or +-16384 are exact and need no multiplier. The model prints the table.
+Every rotation by a general angle is a twiddle with Q1.10 constants::
+
+    twiddle(v, i, N) = ((vr*C - vi*S) >> 10, (vr*S + vi*C) >> 10)
+    C = round(1024*cos(2*pi*i/N))
+    S = round(1024*sin(2*pi*i/N))
+
+``round()`` rounds half to even, as Python's does. A twiddle multiplies v by
+e^{+j 2 pi i / N}. Every constant fits 12 bits signed (-1024 to 1024), and a twiddle whose C
+or S is 0 or +-1024 is exact and needs no multiplier. The model prints the table, and the
+RTL's constants (``dmt_twiddle_pkg``) are written from the model by
+``scripts/twiddle_pkg.py``. A multiplication by j is always exact, ``(re, im) -> (-im, re)``.
 
 Pairing. For k = 0 to 127, with ``p = (128 - k) mod 128``::
 
     E = X[k] + conj(X[p])          components 13 bits
     D = X[k] - conj(X[p])          (E = D = 0 for k = 0)
-    T = twiddle(D, k, 256)
+    T = twiddle(D, k, 256)         components 14 bits
     Z[k] = ((Er - Ti) >> 1, (Ei + Tr) >> 1)
 
 The mapper writes points in natural order, four a cycle, and the transform reads them
@@ -248,22 +282,48 @@ modulo 4, ``z[4a + b]`` for a = 0 to 31 and b = 0 to 3.
    exact in 16 bits::
 
        u0 = V0 + V2     d0 = V0 - V2
-       u1 = V1 + V3     d1 = j*(V1 - V3) = (-(V1 - V3)i, (V1 - V3)r)
+       u1 = V1 + V3     d1 = j*(V1 - V3)
        Y0 = u0 + u1     Y2 = u0 - u1
        Y1 = d0 + d1     Y3 = d0 - d1
 
 #. ``Y_b = twiddle(Y_b, b*k1, 128)`` for b = 1, 2, 3. Y_0 is unchanged.
-#. Lane b runs a 32-point radix-2 decimation-in-frequency inverse DFT over k1 on its
-   sequence ``Y_b[k1]``, in five stages. In stage s (h = 16 >> s), in each block of 2h and
-   for i = 0 to h-1, with A = v[i] and B = v[i+h]::
+#. Lane b runs a 32-point radix-2^2 decimation-in-frequency inverse DFT over k1. Its vector
+   v has positions p = 0 to 31, written ``p = 16*a0 + 8*a1 + 4*a2 + 2*a3 + a4``, and starts
+   with ``v[k1] = Y_b[k1]``. In each of five stages s = 0 to 4 (h = 16 >> s), in every block
+   of 2h positions and for i = 0 to h-1 within the block, with A = v[i] and B = v[i+h]::
 
-       v[i]   = (A + B) >> 1                               per component
-       v[i+h] = twiddle((A - B) >> 1, i * (16/h), 32)
+       v[i]   = (A + B) >> 1            per component
+       v[i+h] = (A - B) >> 1
 
-   After the last stage position q holds ``out[bitrev5(q)]``, and lane b's out[a] is
-   z[4a+b].
+   After each stage the vector is turned position by position:
 
-``z[m] = x[2m] + j*x[2m+1]``, 16 bits signed each.
+   ======  ==================================================================
+   stage   then, at position p
+   ======  ==================================================================
+   0       times j where a0 = 1 and a1 = 1, unchanged elsewhere
+   1       ``twiddle(v[p], r*(a0 + 2*a1), 32)`` with ``r = 4*a2 + 2*a3 + a4``
+   2       times j where a2 = 1 and a3 = 1, unchanged elsewhere
+   3       ``twiddle(v[p], a4*(a2 + 2*a3), 8)``
+   4       nothing
+   ======  ==================================================================
+
+   The twiddles after stage 1 are exact where r = 0 or a0 = a1 = 0, and those after stage 3
+   are the octant constants 1, j and (+-724 + 724j) / 1024. After the last stage position p
+   holds ``out[bitrev5(p)]``, and lane b's out[a] is z[4a+b].
+
+``z[m] = x[2m] + j*x[2m+1]``, 16 bits signed each. From step 1 on, every value stored
+between steps and stages is 16 bits signed, and the sums inside a lane stage are 17 bits.
+
+This is the radix-2 decimation-in-frequency transform with the twiddles of stages 0 and 1,
+and of stages 2 and 3, merged into one rounding each. In hardware each lane has one general
+twiddle multiplier after stage 1 and one octant multiplier (a single constant, 724) after
+stage 3, and the factors j are wiring. With four multipliers in the pairing (13-bit
+operands) and three in step 2, the transform has eleven general complex multipliers, all
+with 12-bit constants.
+
+The model checks the transform against a floating-point inverse DFT of the same spectra.
+The worst error it has seen is 4.2 LSB against a derived bound of 18.8, and the mean error
+is -0.48 LSB, the bias of the halving floors.
 
 Reorder banks
 -------------
@@ -281,14 +341,16 @@ Prefix reader
 The reader reads words a = 28, 29, 30, 31, 0, 1 to 31 of its half, both banks at once, 36
 reads in all. This gives ``s[i] = x[(i + 224) mod 256]`` for i = 0 to 287, eight a cycle, and
 output beat b carries s[8b] to s[8b+7]. The reader starts in the cycle after the
-transform's done pulse for its frame, so that the writes of two frames later never overtake
-its reads. The RTL asserts this.
+transform's done pulse for its frame. It ends 68 cycles after the frame's first write to the
+same half, and the writes of two frames later begin 72 cycles after it, so they never
+overtake its reads.
 
 Stitching filter
 ----------------
 
 * Coefficients h[0] to h[TAPS-1] are 12 bits signed, with 1.0 = 1024. rst_n resets the
-  applied copy to h[0] = 1024 and the others to 0, a pass-through.
+  staged copy, the copy that an apply frame carries and the filter's applied set to h[0] =
+  1024 and the others 0, a pass-through.
 * ``y[i] = sum over t of h[t] * s[i - t]`` for i = 0 to 287, with s at negative indices 0
   (the previous symbol's tail is added at the top). The products are 16 x 12 bits and the
   sum is kept at full width (31 bits are enough).
@@ -296,7 +358,8 @@ Stitching filter
   With five taps it uses s[284] to s[287], which are prefix samples 28 to 31, so the tail is
   computed while the prefix passes.
 * Coefficients change only at frame boundaries. A frame that carries an apply uses the
-  staged copy for all 288 outputs and its tail, and later frames keep it.
+  copy it took at its start (see Apply) for all 288 outputs and its tail, and later frames
+  keep it.
 
 Output quantizer
 ----------------
@@ -336,14 +399,17 @@ is the lo symbol's first word, or the hi symbol's when the low subband is at 0 w
   normally.
 * Each engine has a four-word buffer. A word leaves as eight 32-bit beats, bits 32i+31:32i
   as beat i, with lnk_last on the last beat of the symbol's last word.
-* bs_ready is low while the main domain is in reset (ANDed with the reset synchronizer's
-  output, so it falls as the reset asserts), when the next word's buffer is full, and while
-  both subbands are at 0 words per symbol. Words are also accepted while the lane is
-  stopped, filling the buffers and symbol stores.
+* bs_ready is low while the main domain is in reset, when the next word's buffer is full,
+  while a words-per-symbol change is in progress, and while both subbands are at 0 words
+  per symbol. Its flop is ANDed with the output of a reset synchronizer of its own, fed by
+  rst_n, so that it falls as the reset asserts. That copy has no test-mode bypass, because
+  bs_ready has little time after its clock edge and the gate drives no register. Words are
+  also accepted while the lane is stopped, filling the buffers and symbol stores.
 
 There is no symbol marker in the stream beyond bs_sof, so the words per symbol and the
 loading fields may change only while the lane is stopped and drained. The top refuses a
-words-per-symbol write while running.
+words-per-symbol write while running. While stopped, the splitter takes the new values and
+goes on at the first word of the pair it had reached, as the interface document gives it.
 
 Scheduler
 ---------
@@ -388,6 +454,10 @@ Configuration ring
 
 The ring runs from ring_in through the top's node, then lo0 to lo3 and hi0 to hi3, and back
 to ring_out. Every node, the top's included, uses the same framer (``dmt_ring_framer``).
+The top drives its ring_out straight from hi3's ring_out, with no register of its own, so a
+byte leaves the block nine ring_clk cycles after it entered, one for each node. The path
+from hi3's output flop to the west edge has the whole ring_clk period less the 2.5 ns
+output delay.
 
 Framing
 -------
@@ -438,14 +508,16 @@ staged copy and acknowledges. An apply (the top's apply command) works in four s
 
 #. The top node sets apply busy and from then on refuses every write beyond itself, and a
    further apply.
-#. It waits 16 ring cycles. A frame that left the top node ahead of the apply has then
-   passed every engine and updated its staged copy. The last node is 8 hops away, a frame is
-   4 bytes long, and the staged copy follows within 3 more ring cycles, 15 in all.
+#. It waits 16 ring cycles. A write that left the top node ahead of the apply executes in
+   the farthest engine, eight nodes on, at most four ring cycles after the apply executed at
+   the top, because a frame is four bytes long and each node adds one cycle. The engine's
+   staged copy follows after one round trip of its crossing, or two when the write met a
+   copy still in flight, about seven ring cycles in all.
 #. It sends the request to the scheduler, which runs the apply round.
-#. Busy clears on the scheduler's acknowledge.
+#. Busy clears on the scheduler's acknowledge, which comes with the round's last pulse.
 
-The staged and applied copies live in the main domain. rst_n resets them to the
-pass-through and ring_rst_n leaves them alone.
+The staged copy, the copy that an apply frame carries and the filter's applied set live in
+the main domain. rst_n resets them to the pass-through and ring_rst_n leaves them alone.
 
 Run and words per symbol
 ------------------------
@@ -454,6 +526,18 @@ run and the two words-per-symbol values are main-domain registers. They change o
 the top's commands (start, stop and a words-per-symbol write), ring_rst_n leaves them
 unchanged, and reads return the main copies. An apply does not touch them. rst_n resets them
 to 0.
+
+Top commands
+------------
+
+Start, stop, clear clip count, a words-per-symbol write, a status clear (STATUS bit 0 or 1)
+and a clip snapshot (a CLIPS write) share one request and acknowledge pair into the main
+domain, so only one of them is in flight at a time. The main domain acknowledges a command
+once it has taken effect, and a words-per-symbol write only once the splitter uses the new
+values. A command written while one is in flight, or while the main domain is in reset, is
+refused and sets CONTROL bit 3. After ring_rst_n the node sends one command of its own on the
+same pair to read the main copies of the words per symbol back. The apply has a pair of its
+own and does not wait for this one. The interface document gives every outcome.
 
 
 Crossings and resets
@@ -477,9 +561,10 @@ Sticky status flags are held in the main domain and read through ``dmt_sync`` in
 domain. Their clears cross the other way as request toggles. Multi-bit values (the clip
 count, table data and words per symbol) cross only as qualified data, held stable by the
 sender from request to acknowledge. A table command's address and data are copied when it
-is accepted. The coefficient shadows are the exception, and for them this rests on the
-frame spacing, because a node executes at most one write every four ring cycles and a round
-trip takes at most three.
+is accepted. The coefficient shadows are the exception, since the staged copy takes them
+while the host may write again. A COEF write that meets a copy still in flight therefore
+sends one more copy after the acknowledge, and a copy taken while a shadow changed is always
+followed by a clean one before the apply's wait has passed.
 
 .. list-table::
    :header-rows: 1
@@ -584,8 +669,9 @@ comes from the first synthesis, and the estimate is about 100 x 100 um:
    * - at 62%
      - 9,900
 
-The pairing buffer's second symbol adds about 3,100 flops, or 1,100 um2 of cells, which
-would take the estimate to about 108 x 108 um. The outline is set from the first netlist.
+The outline is set from the first netlist in the same way. The cell area of the count by
+unit in runs/ plus the 838 um2 of macros, divided by 0.62, gives the core area, and the
+aspect is chosen within 1:1 to 1.5:1 to fit the macros and the pin counts below.
 
 Data flows north to south. The symbol store sits near the link pins, the tables beside the
 mapper, the transform in the middle, and the reorder banks in the south with the filter
@@ -710,17 +796,53 @@ Size
 
 The stitching filter's tap count sets the size, since the filter has 8 x TAPS multiplies.
 TAPS may be 2 to 6 and is planned at 5. The estimates are about 38,000 cells per engine and
-32,000 at the top, 336,000 in all. TAPS = 2 takes about a third off, so each tap is worth
-about 4,700 cells in each engine. Throughput does not depend on it.
+32,000 at the top, 336,000 in all. Throughput does not depend on TAPS.
 
-A count by unit suggests that the engine may come out nearer 50,000 cells at this clock,
-and the pairing buffer's second symbol adds about 3,100 flops. The first synthesis is
-therefore counted by unit, with scan and timing-driven mapping in. TAPS is then set to come
-nearest 336,000 cells in all, and if the design is still off with TAPS set, the planned size
-is corrected. The engine outline comes from that netlist. The locked cell ceilings are twice
-the estimates, 76,000 and 64,000.
+TAPS is set from the first synthesis of each level, counted by unit with timing-driven
+mapping in, as recorded in runs/. Only the engine's back end (``u_backend``, with the
+filter, the tail and the quantizers) grows with TAPS. With F the back end's cells per tap and
+E the engine's count at the synthesized value T0::
 
-Figures from the first synthesis are in runs/.
+    engine(T) = E + (T - T0) * F
+    total(T)  = 8 * engine(T) + top
+
+where top is the top level's count without the engines. TAPS is the value from 2 to 6 whose
+total comes nearest 336,000. If the design is still off with TAPS set, the planned size is
+corrected to total(TAPS), and the engine outline follows from that netlist. If an engine at
+TAPS = 2 is still larger than one sign-off level can take on this machine (about 110,000
+synthesized cells), TAPS may go below 2. The locked cell ceilings are twice the estimates,
+76,000 per engine and 64,000 at the top.
+
+Trial syntheses of single units came to the counts below. Both versions of the transform
+were synthesized alone with the project's synthesis script at the same constraints. Each
+count is a unit alone, and the first synthesis of its level replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 15
+
+   * - unit
+     - TAPS
+     - cells
+   * - transform, first version (fifteen general twiddle multipliers with 16-bit constants)
+     -
+     - 82,768
+   * - transform, revision 2 (eleven general twiddle multipliers with 12-bit constants)
+     -
+     - 54,198
+   * - back end
+     - 2
+     - 9,757
+   * - back end
+     - 5
+     - 23,651
+   * - top, engines as black boxes
+     - 5
+     - 23,823
+
+The back end gives F = (23,651 - 9,757) / 3, about 4,630 cells a tap. The transform and
+the back end at TAPS = 2 already come to 63,955 cells, well above the engine estimate, so
+the planned size is expected to need the correction above.
 
 
 Late change
