@@ -60,6 +60,8 @@ module dmt_coef_stage
     .gclk       (apply_clk)
   );
 
+  // One copy serves because the next apply frame comes later than this one reaches the
+  // filter: the top's 16-ring-cycle wait, the round and the acknowledge take longer.
   always_ff @(posedge apply_clk) begin
     if (!rst_sync_n) begin
       apply_copy <= PASS_THROUGH;

@@ -341,6 +341,14 @@ module dmt_engine
     .read_data     (rb_read_data1)
   );
 
+  // The transform fills one half while the prefix reader empties the other, and a frame's
+  // writes begin only after the reader has left that half.
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && rb_write && rb_read) begin
+      assert (rb_write_address[5] != rb_read_address[5]);
+    end
+  end
+
   // BACK END
   dmt_backend u_backend (
     .clk         (clk),

@@ -24,8 +24,7 @@ module dmt_pair_control (
   logic       frame_sof;
   logic       frame_apply;
 
-  // A first point in mid-frame restarts the frame in the same buffer, since the shortened
-  // frame never completes.
+  // A first point in mid-frame restarts the frame in the same buffer.
   assign write_enable = pt_valid & (pt_first | write_active);
   assign write_group = pt_first ? 5'd0 : write_count;
   assign write_last = write_enable & (write_group == 5'd31);

@@ -28,8 +28,7 @@ module dmt_prefix_reader (
   logic       frame_apply;
 
   // READ SEQUENCE
-  // A done pulse restarts the sequence, even in mid-frame, which only the shortened frame
-  // after the first alignment can cause.
+  // A done pulse restarts the sequence, even in mid-frame.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       rb_read <= 1'b0;
