@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+LEVELS := dmt_engine dmt_tx
+
+include flow/asap7.mk
+include flow/dmt_engine.mk
+include flow/dmt_tx.mk
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn place ci clean FORCE
+all: place
+
+# BUILD FOLDER
+# A clean checkout builds into a plain build/; a workstation may make it a link by hand.
+build/.ready:
+	@mkdir -p build
+	@touch $@
+
+# CONTENT SUMS
+# A stage's .sum holds a hash of its inputs' contents and settings, and is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a date alone.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# The environment of a level's layout stages.
+level_env = DESIGN_NAME=$(1) FLOW_DIR=flow RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \
+    SDC_FILE=$($(1)_SDC) ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" $($(1)_SETTINGS)
+
+settings = flow/asap7.mk flow/$(1).mk tools/tools.mk
+layout_scripts = flow/setup.tcl $(settings)
+
+# SYNTHESIS
+build/%/synth.sum: FORCE build/.ready
+	$(call content_sum,$($*_RTL) $($*_SDC) tools/synth.tcl $(call settings,$*),$(SYNTHESIS_VERSION) $($*_SETTINGS))
+
+build/%/synth.v: build/%/synth.sum
+	@mkdir -p build/$*/logs
+	@echo "synthesis: $* (build/$*/logs/synth.log)"
+	@env $(call level_env,$*) ADDITIONAL_LEFS="$($*_SYNTH_LEFS)" ADDITIONAL_LIBS="$($*_SYNTH_LIBS)" \
+	    $(call synthesize,$*,build/$*) > build/$*/logs/synth.log 2>&1
+	ADDITIONAL_LEFS="$($*_SYNTH_LEFS)" python3 flow/unit_cells.py build/$*/synth.v > build/$*/reports/synth.units.rpt
+	@grep -E "FLOW-040|FLOW-042" build/$*/logs/synth.log || true
+
+# FLOORPLAN, POWER GRID, PLACEMENT
+# Each stage reads the checkpoint of the one before and writes its own.
+build/%/floorplan.sum: FORCE build/%/synth.v $$($$*_FLOORPLAN_INPUTS)
+	$(call content_sum,build/$*/synth.v $($*_FLOORPLAN_INPUTS) $($*_SDC) flow/floorplan.tcl flow/scan_swap.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/pdn.sum: FORCE build/%/floorplan.odb
+	$(call content_sum,build/$*/floorplan.sum flow/pdn.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/place.sum: FORCE build/%/pdn.odb
+	$(call content_sum,build/$*/pdn.sum flow/place.tcl flow/scan_stitch.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+define run_stage
+	@mkdir -p build/$*/logs
+	@echo "$(1): $* (build/$*/logs/$(1).log)"
+	@env $(call level_env,$*) $(call layout,flow/$(1).tcl,build/$*/logs/$(1).log)
+	@grep -E "^(floorplan|scan_[a-z]+|pdn|place):" build/$*/logs/$(1).log || true
+endef
+
+build/%/floorplan.odb: build/%/floorplan.sum
+	$(call run_stage,floorplan)
+
+build/%/pdn.odb: build/%/pdn.sum
+	$(call run_stage,pdn)
+
+build/%/place.odb: build/%/place.sum
+	$(call run_stage,place)
+
+# ENGINE VIEWS
+# LEF and one Liberty file a corner, each written in a session of its own.
+build/dmt_engine/views.sum: FORCE build/dmt_engine/place.odb
+	$(call content_sum,build/dmt_engine/place.sum flow/abstract.tcl $(call layout_scripts,dmt_engine) $(dmt_engine_SDC),$(LAYOUT_VERSION))
+
+build/dmt_engine/views/dmt_engine_%.lib: build/dmt_engine/views.sum
+	@mkdir -p build/dmt_engine/logs
+	@echo "views: dmt_engine $* (build/dmt_engine/logs/views_$*.log)"
+	@env $(call level_env,dmt_engine) VIEW_CORNER=$* $(call layout,flow/abstract.tcl,build/dmt_engine/logs/views_$*.log)
+
+build/dmt_engine/views/dmt_engine.lef: build/dmt_engine/views/dmt_engine_slow.lib
+
+views: $(addprefix build/dmt_engine/views/dmt_engine_,slow.lib typical.lib fast.lib)
+.PHONY: views
+
+# PICTURES, CHECKS AND EQUIVALENCE
+# These read the placed design, and rerun when its stage or their own script
+# changes.
+build/%/picture.sum: FORCE build/%/place.odb
+	$(call content_sum,build/$*/place.sum flow/picture.tcl,)
+
+build/%/check.sum: FORCE build/%/place.odb
+	$(call content_sum,build/$*/place.sum flow/check_floorplan.py,$($*_SETTINGS))
+
+build/%/equivalence.sum: FORCE build/%/place.odb
+	$(call content_sum,build/$*/place.sum build/$*/synth.sum tools/equivalence.sh tools/drop_ports.py,$(EQUIVALENCE_VERSION))
+
+build/%/place.png: build/%/picture.sum
+	QT_QPA_PLATFORM=offscreen DEF=build/$*/place.def IMAGE=$@ \
+	    LEFS="$(TECH_LEF) $(SC_LEF) $($*_LEFS)" openroad -no_init -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1
+
+# The floorplan and scan targets.
+build/%/floorplan_check.txt: build/%/check.sum
+	env $(call level_env,$*) python3 flow/check_floorplan.py $* build/$*/place.def > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+# The last netlist of the flow against the RTL.
+build/%/equivalence.txt: build/%/equivalence.sum
+	@echo "equivalence: $* (build/$*/equivalence/)"
+	@$(call equivalence,$*,build/$*/place.v,build/$*/equivalence) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@ && tail -3 $@
+
+# TARGETS BY LEVEL AND STAGE
+$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place,$(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/place.png))
+$(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/floorplan_check.txt))
+$(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/equivalence.txt))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place picture check equivalence))
+
+synth: $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+pdn: $(addsuffix -pdn,$(LEVELS))
+place: $(addsuffix -place,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+# Lock, design and bench checks, then the flow at full size as far as it goes
+# (placement for now), the early constraint check on each placed DEF, the
+# floorplan and scan check, and the last netlist against the RTL.
+ci: build/.ready
+	signoff run signoff/dmt_engine.toml --only lock,design,bench
+	signoff run signoff/dmt_tx.toml --only lock,design,bench
+	$(MAKE) place views
+	signoff run signoff/dmt_engine.toml --early build/dmt_engine/place.def
+	signoff run signoff/dmt_tx.toml --early build/dmt_tx/place.def
+	$(MAKE) dmt_engine-check dmt_tx-check
+	$(MAKE) dmt_engine-equivalence dmt_tx-equivalence
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,26 @@
+# SYNTHESIS
+# Packages come first, since a package must be read before its users.
+dmt_engine_RTL = $(sort $(wildcard rtl/common/*_pkg.sv rtl/engine/*_pkg.sv)) \
+    $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv)))
+dmt_engine_SDC = constraints/dmt_engine.func.sdc
+dmt_engine_SHIFT_SDC = constraints/dmt_engine.shift.sdc
+dmt_engine_SYNTH_LEFS = $(SRAM_LEFS)
+dmt_engine_SYNTH_LIBS = $(SRAM_LIBS)
+dmt_engine_LEFS = $(SRAM_LEFS)
+dmt_engine_LIBS = $(SRAM_LIBS)
+
+# FLOORPLAN
+# The die height is a whole number of the top's 10.8 um supply pitch, so that
+# the top's M6 straps cross both engine rows at the same places.
+dmt_engine_SETTINGS = CORE_UTILIZATION=62 CORE_ASPECT_RATIO=1.0 CORE_MARGIN=2.16 \
+    HEIGHT_STEP=10.8 WIDTH_STEP=0.432 MACRO_PLACE_HALO=2.16 \
+    IO_PLACER_H=M4 IO_PLACER_V=M5 SCAN_CHAINS=9
+
+# POWER
+dmt_engine_SETTINGS += PDN_STRAP_PITCH=5.4
+
+# PLACEMENT
+dmt_engine_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25
+
+# ROUTING
+dmt_engine_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5

@@ -1,0 +1,28 @@
+# SYNTHESIS
+# The engine is a hardened block: a black box in synthesis, placed from its views.
+dmt_tx_RTL = $(sort $(wildcard rtl/common/*_pkg.sv rtl/engine/*_pkg.sv rtl/top/*_pkg.sv)) \
+    $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv)))
+dmt_tx_SDC = constraints/dmt_tx.func.sdc
+dmt_tx_SHIFT_SDC = constraints/dmt_tx.shift.sdc
+dmt_tx_BLACKBOX = dmt_engine
+dmt_tx_SYNTH_LEFS =
+dmt_tx_SYNTH_LIBS =
+dmt_tx_LEFS = build/dmt_engine/views/dmt_engine.lef
+dmt_tx_LIBS = build/dmt_engine/views/dmt_engine_slow.lib
+dmt_tx_FLOORPLAN_INPUTS = $(dmt_tx_LEFS) $(dmt_tx_LIBS)
+
+# FLOORPLAN
+# Edge strips start at the plan's widths and grow to hold their logic at the
+# starting utilization; channels between engines are one supply pitch wide.
+dmt_tx_SETTINGS = CORE_UTILIZATION=62 CORE_MARGIN=2.16 CHANNEL=10.8 \
+    STRIP_NORTH=16 STRIP_SOUTH=12 STRIP_WEST=22 STRIP_EAST=12 MACRO_PLACE_HALO=1.08 \
+    IO_PLACER_H=M4 IO_PLACER_V=M5 SCAN_CHAINS=23
+
+# POWER
+dmt_tx_SETTINGS += PDN_STRAP_PITCH=10.8
+
+# PLACEMENT
+dmt_tx_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25
+
+# ROUTING
+dmt_tx_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7

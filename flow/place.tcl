@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+read_checkpoint pdn
+
+# The flow leaves scan_en free, so that shift paths get their hold repair with
+# the functional ones; test_mode stays low.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# PORT BUFFERS
+# Put in once the chains reach the scan ports; each lands at its pin and is
+# legalized with the rest.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v

@@ -1,0 +1,217 @@
+set block [ord::get_db_block]
+
+proc is_scan_flop {inst} {
+    string match SDFH* [[$inst getMaster] getName]
+}
+
+# The clock port that reaches a register: back through clock gates and
+# through any other logic, such as the top's clock muxes, up to the ports.
+proc clock_port {inst} {
+    set todo [list [[$inst findITerm CLK] getNet]]
+    set seen {}
+    set ports {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set clock [$driver findITerm CLK]
+            if {$clock ne "NULL"} {
+                if {[string match ICG* [[$driver getMaster] getName]]} {
+                    lappend todo [$clock getNet]
+                }
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend todo [$input getNet]
+                }
+            }
+        }
+    }
+    foreach name {clk ring_clk} {
+        if {$name in $ports} {
+            return $name
+        }
+    }
+    return ""
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A first synchronizer stage takes D straight from a register of another clock.
+proc is_first_stage {inst domains} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [dict exists $domains $driver]} {
+            return [expr {[dict get $domains $driver] ne [dict get $domains $inst]}]
+        }
+    }
+    return 0
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# DOMAINS
+set domains {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        dict set domains $inst [clock_port $inst]
+    }
+}
+
+# CHAINS
+# Each clock's flops are cut into bands of equal count from south to north, one
+# band a chain, and each chain runs west to east through its band. The chain
+# list gives, for each scan port index, the clock port that drives its flops.
+set chains {}
+switch $design {
+    dmt_engine {
+        for {set index 0} {$index < $::env(SCAN_CHAINS) - 1} {incr index} {
+            lappend chains $index clk
+        }
+        lappend chains [expr {$::env(SCAN_CHAINS) - 1}] ring_clk
+    }
+    dmt_tx {
+        # Each engine row carries the engine's nine chains from lo0 or hi0 in
+        # the west to lo3 or hi3 in the east, joined in the RTL; here the last
+        # engine's scan outputs reach the row's scan pins. The top's own flops
+        # take four main chains and one ring chain.
+        foreach {row first} {lo 0 hi 9} {
+            set last [$block findInst u_engine_${row}3]
+            for {set bit 0} {$bit < 9} {incr bit} {
+                set bterm [$block findBTerm "scan_out\[[expr {$first + $bit}]\]"]
+                if {[$bterm getNet] ne "NULL"} {
+                    $bterm disconnect
+                }
+                set pin [$last findITerm "scan_out\[$bit\]"]
+                if {[$pin getNet] eq "NULL"} {
+                    $pin connect [odb::dbNet_create $block "u_engine_${row}3_scan_out_$bit"]
+                }
+                $bterm connect [$pin getNet]
+            }
+        }
+        foreach index {18 19 20 21} {
+            lappend chains $index clk
+        }
+        lappend chains 22 ring_clk
+    }
+    default {
+        error "scan_stitch: no chains for $design"
+    }
+}
+
+set stitched 0
+foreach clock [lsort -unique [dict values $chains]] {
+    set flops {}
+    dict for {inst port} $domains {
+        if {$port eq $clock} {
+            lappend flops [list $inst {*}[location $inst]]
+        }
+    }
+    set indexes {}
+    dict for {index port} $chains {
+        if {$port eq $clock} {
+            lappend indexes $index
+        }
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set count [llength $flops]
+    set bands [llength $indexes]
+    for {set band 0} {$band < $bands} {incr band} {
+        set first [expr {$band * $count / $bands}]
+        set last [expr {($band + 1) * $count / $bands - 1}]
+        set order [lmap flop [lsort -integer -index 1 [lrange $flops $first $last]] {lindex $flop 0}]
+        if {[llength $order] > 1 && [is_first_stage [lindex $order end] $domains]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+        set index [lindex $indexes $band]
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $order {
+            set shift_in [$inst findITerm SI]
+            $shift_in disconnect
+            $shift_in connect $previous
+            set previous [output_net $inst]
+        }
+
+        # The RTL ties each scan output low; the chain's last flop drives it now.
+        set bterm [$block findBTerm "scan_out\[$index\]"]
+        if {[$bterm getNet] ne "NULL"} {
+            $bterm disconnect
+        }
+        $bterm connect $previous
+        puts "scan_stitch: chain $index on $clock, [llength $order] flops"
+        incr stitched [llength $order]
+    }
+}
+
+# The buffers and tie cells that drove the scan outputs are left unread.
+proc sweep_unread {} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+        if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {TIE*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        set read 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set read 1
+            }
+        }
+        if {!$read} {
+            foreach iterm $outputs {
+                if {[$iterm getNet] ne "NULL"} {
+                    odb::dbNet_destroy [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+while {[sweep_unread]} {}
+
+set loose [expr {[dict size $domains] - $stitched}]
+if {$loose} {
+    error "scan_stitch: $loose scan flops are on no chain"
+}

@@ -1,0 +1,58 @@
+include = "signoff/dmt_engine.limits.toml"
+design = "designs/dmt_engine.json"
+
+[files]
+synth = "build/dmt_engine/synth.v"
+def = "build/dmt_engine/final.def"
+gds = "build/dmt_engine/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dmt_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmt_engine.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# Derived from the top floorplan: 60% of the period outside the engine for the main-clock
+# ports, and the ring and shift ports on their own slower clocks.
+[[timing.port]]
+name = ["sym_*", "lnk_*", "smp_*", "tail_*", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.02, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*", "scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["sym_*", "lnk_*", "smp_*", "tail_*", "ring_in*", "ring_out*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.02, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
