@@ -2,7 +2,7 @@
 package dmt_pkg;
 
   // STITCHING FILTER
-  localparam int TAPS = 5;
+  localparam int TAPS = 2;
   localparam int COEF_WIDTH = 12;
 
   // SAMPLES
