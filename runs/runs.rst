@@ -1,0 +1,55 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. WNS and TNS are setup at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 22 ps uncertainty as the flow reports them; hold is the worst
+hold slack at the same stage. Areas are standard-cell area from synthesis. A dash means the
+stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `first-synthesis`_
+     - dmt_engine (TAPS 5)
+     - placement
+     - 84,771
+     - -89.9
+     - -2,313
+     - +23.2
+     - \-
+     - \-
+     - 14,240
+   * - `first-synthesis`_
+     - dmt_tx (TAPS 5 engines)
+     - placement
+     - 23,851
+     - -586
+     - -33,246
+     - +20.8
+     - \-
+     - \-
+     - 4,801
+   * - `taps-2`_
+     - dmt_engine (TAPS 2)
+     - placement
+     - 71,497
+     - -13.0
+     - -180
+     - +23.4
+     - \-
+     - \-
+     - 12,075
+
+.. _first-synthesis: first-synthesis.rst
+.. _taps-2: taps-2.rst
