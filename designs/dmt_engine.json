@@ -90,7 +90,8 @@
       "+test=reset_main",
       "+test=reset_ring",
       "+test=backpressure"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dmt_model/__init__.py",

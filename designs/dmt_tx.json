@@ -101,7 +101,8 @@
       "+test=zero_subband",
       "+test=config_stopped",
       "+test=reset_bs_valid"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dmt_model/__init__.py",
