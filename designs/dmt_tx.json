@@ -108,7 +108,8 @@
   "model": "model/dmt_model/__init__.py",
   "macros": [
     "fakeram_32x46",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dmt_engine"
   ],
   "platform": "asap7",
   "flow": {

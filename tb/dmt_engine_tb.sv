@@ -348,6 +348,13 @@ module dmt_engine_tb;
 
   // One frame on the grid. A late call lets the engine run empty frames until the next slot.
   task automatic frame(input frame_kind_t kind, input bit apply);
+    bit again;
+    frame_once(kind, apply, again);
+    while (again) frame_once(F_START, 1'b0, again);
+  endtask
+
+  // A start whose symbol is not complete yet runs an empty frame and asks to be tried again.
+  task automatic frame_once(input frame_kind_t kind, input bit apply, output bit again);
     frame_kind_t actual;
     expected_t item;
     if (grid_edge < 0) begin
@@ -397,7 +404,7 @@ module dmt_engine_tb;
     sym_start = 1'b0;
     sym_skip = 1'b0;
     sym_apply = 1'b0;
-    if (kind == F_START && actual == F_NONE) frame(F_START, 1'b0);
+    again = (kind == F_START && actual == F_NONE);
   endtask
 
   task automatic frames(input frame_kind_t kind, input int count);
