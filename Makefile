@@ -12,6 +12,7 @@ include flow/asap7.mk
 include flow/dmt_engine.mk
 include flow/dmt_tx.mk
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan pdn place ci clean FORCE
 all: place
@@ -134,17 +135,25 @@ pdn: $(addsuffix -pdn,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
-# Lock, design and bench checks, then the flow at full size as far as it goes
-# (placement for now), the early constraint check on each placed DEF, the
-# floorplan and scan check, and the last netlist against the RTL.
+# The model's tests, then lock, design, bench and mutants at both levels, the
+# flow at full size as far as it goes (placement for now), the early
+# constraint check on each placed DEF, the floorplan and scan check, the
+# project's own checks, and the last netlist against the RTL. Each sign-off
+# run has its own output folder, since a run empties its folder. The closing
+# line counts the commands of the recipe, each of which stops make on failure.
+CI_STEPS = 9
+
 ci: build/.ready
-	signoff run signoff/dmt_engine.toml --only lock,design,bench
-	signoff run signoff/dmt_tx.toml --only lock,design,bench
+	python3 -m pytest -q model
+	signoff run signoff/dmt_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_dmt_engine
+	signoff run signoff/dmt_tx.toml --only lock,design,bench,mutants --out build/signoff/ci_dmt_tx
 	$(MAKE) place views
 	signoff run signoff/dmt_engine.toml --early build/dmt_engine/place.def
 	signoff run signoff/dmt_tx.toml --early build/dmt_tx/place.def
 	$(MAKE) dmt_engine-check dmt_tx-check
+	$(MAKE) checks
 	$(MAKE) dmt_engine-equivalence dmt_tx-equivalence
+	@echo "ci: $(CI_STEPS) passed, 0 failed"
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
