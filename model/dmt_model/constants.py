@@ -1,4 +1,4 @@
-TAPS = 5
+TAPS = 2
 TAPS_RANGE = (2, 6)
 
 SUBCARRIERS = 128
