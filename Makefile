@@ -13,6 +13,7 @@ include flow/dmt_engine.mk
 include flow/dmt_tx.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/scan.mk
 
 .PHONY: all synth floorplan pdn place ci clean FORCE
 all: place
@@ -151,7 +152,7 @@ ci: build/.ready
 	signoff run signoff/dmt_engine.toml --early build/dmt_engine/place.def
 	signoff run signoff/dmt_tx.toml --early build/dmt_tx/place.def
 	$(MAKE) dmt_engine-check dmt_tx-check
-	$(MAKE) checks
+	$(MAKE) checks check-scan
 	$(MAKE) dmt_engine-equivalence dmt_tx-equivalence
 	@echo "ci: $(CI_STEPS) passed, 0 failed"
 
