@@ -683,7 +683,7 @@ for hold buffers. The clock pin is at mid-height on the west edge.
 edge   ports                                                 pins
 =====  ====================================================  =====
 north  sym_start, sym_skip, sym_apply, lnk_*                 38
-south  smp_data, smp_sof, tail_data (TAPS = 5)               121
+south  smp_data, smp_sof, tail_data (TAPS = 2)                91
 west   clk, rst_n, ring_clk, ring_rst_n, ring_in,            24
        test_mode, scan_en, scan_in
 east   ring_out, scan_out                                    18
@@ -841,8 +841,15 @@ count is a unit alone, and the first synthesis of its level replaces it.
      - 23,823
 
 The back end gives F = (23,651 - 9,757) / 3, about 4,630 cells a tap. The transform and
-the back end at TAPS = 2 already come to 63,955 cells, well above the engine estimate, so
-the planned size is expected to need the correction above.
+the back end at TAPS = 2 already come to 63,955 cells, well above the engine estimate.
+
+The first synthesis of the engine at T0 = 5 gave E = 84,771 cells, and the top 23,851, so
+total(5) is about 702,000 and total(2) about 596,000. TAPS is therefore 2, the nearest to
+336,000, and the planned size is corrected to about 596,000 cells. The engine synthesized at
+TAPS = 2 to 71,497 cells (run taps-2), inside the locked ceiling, and its outline at 62%
+starting utilization is 151.2 x 151.2 um. The cause of the difference from the estimate is
+the transform, whose eleven general twiddle multipliers and 14,157 flops (the pairing double
+buffer and the lane delay lines) alone exceed the plan's estimate of a whole engine.
 
 
 Late change
