@@ -98,10 +98,12 @@ set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_out[8]}]
 # RESETS
 # rst_n and ring_rst_n are asynchronous and reach only the asynchronous clear
 # of the reset synchronizers beside the west pins. The top bounds the whole
-# path from its own pins to 740.7 ps, and the engine takes 300 ps of it. The
-# bound ends at the clear pins: lnk_ready falls through a synchronizer's clear
-# as the reset asserts, and that edge is timed by nothing but the top's wait.
-set_max_delay 300 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
+# path from its own pins to 740.7 ps, and the engine takes 200 ps of it: its
+# synchronizers stand beside the pins, while the top's wires to the far
+# column are about 590 um long. The bound ends at the clear pins: lnk_ready
+# falls through a synchronizer's clear as the reset asserts, and that edge is
+# timed by nothing but the top's wait.
+set_max_delay 200 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

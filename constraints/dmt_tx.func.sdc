@@ -78,13 +78,13 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous. They reach the top's reset
-# synchronizers and the engines' reset pins within one main period, of which
-# the engine takes 300 ps. The bound ends there: the engine's views carry
-# arcs from its reset pins through the synchronizers' clears, which are no
-# paths of the reset.
-set reset_ends [concat [all_registers -async_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name == dmt_engine"] -filter "name == rst_n || name == ring_rst_n"]]
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_ends
+# synchronizers within one main period. Inside an engine they take up to
+# 200 ps to its own synchronizers, which the engine's constraints hold, so
+# they reach the engines' reset pins 200 ps sooner. The engine's views carry
+# no arcs from these pins, and the bound at the pins is the top's whole share.
+set engine_resets [get_pins -of_objects [get_cells -filter "ref_name == dmt_engine"] -filter "name == rst_n || name == ring_rst_n"]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
+set_max_delay 540.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $engine_resets
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

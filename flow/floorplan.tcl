@@ -234,7 +234,12 @@ switch $design {
         }
         set west_pins [concat [bus ring_in 9] [bus ring_out 9] [bus scan_in $::env(SCAN_CHAINS)] [bus scan_out $::env(SCAN_CHAINS)]]
         set_io_pin_constraint -pin_names $west_pins -region "left:[expr {$south}]-[expr {$die_height - $north}]"
-        set_io_pin_constraint -pin_names [concat [bus bs_data 256] bs_valid bs_sof bs_ready] -region top:*
+        set_io_pin_constraint -pin_names [bus bs_data 256] -region top:*
+
+        # The handshake pins sit mid-way along the north edge, where the splitter's
+        # control is equally far from the links above every column.
+        set center [expr {$die_width / 2}]
+        set_io_pin_constraint -pin_names {bs_valid bs_sof bs_ready} -region "top:[expr {$center - 5}]-[expr {$center + 5}]"
 
         # Slot k's DAC pins lie below column k.
         for {set slot 0} {$slot < 4} {incr slot} {

@@ -21,6 +21,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+
+# A level whose paths are mostly wires between hard blocks (the top) repairs
+# setup here, since its synthesis holds the blocks as black boxes and sees
+# none of these wires. Its cells fill a few percent of the core, so the repair
+# may spend area freely, and the margin is kept for the routes to come.
+if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
+    set_opt_config -area_per_period 20
+    repair_timing -setup -skip_pin_swap -setup_margin $::env(PLACE_SETUP_MARGIN)
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -10,12 +10,12 @@ module dmt_scheduler (
   output logic       apply_done,
   input  logic       underrun_clear,
 
-  // subbands in use and symbols delivered, lo0 to lo3 then hi0 to hi3
+  // subbands in use and engines holding a complete symbol, lo0 to lo3 then hi0 to hi3
   input  logic       lo_enabled,
   input  logic       hi_enabled,
-  input  logic [7:0] symbol_delivered,
+  input  logic [7:0] symbol_ready,
 
-  // engine controls
+  // engine controls, registered again at each engine's link
   output logic [7:0] sym_start,
   output logic [7:0] sym_skip,
   output logic [7:0] sym_apply,
@@ -32,9 +32,7 @@ module dmt_scheduler (
   logic       active;
   logic       apply_round;
   logic [1:0] zero_slots;             // slots still to run as zeros
-  logic [2:0] symbols_held [8];       // complete symbols not yet started
   logic [3:0] slot_holds;
-  logic [7:0] real_start;
 
   // ROUND COUNTER
   always_ff @(posedge clk) begin
@@ -58,19 +56,14 @@ module dmt_scheduler (
   end
 
   // SYMBOLS HELD
+  // Each engine's link counts its complete symbols. A start reaches that count two cycles
+  // after the decision, and the slot is not looked at again for at least nine.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      for (int e = 0; e < 8; e++) begin
-        symbols_held[e] <= 3'd0;
-      end
       slot_holds <= 4'd0;
     end else begin
-      for (int e = 0; e < 8; e++) begin
-        symbols_held[e] <= symbols_held[e] + 3'(symbol_delivered[e]) - 3'(real_start[e]);
-      end
       for (int k = 0; k < 4; k++) begin
-        slot_holds[k] <= (symbols_held[k] != 3'd0 || !lo_enabled)
-                      && (symbols_held[k + 4] != 3'd0 || !hi_enabled);
+        slot_holds[k] <= (symbol_ready[k] || !lo_enabled) && (symbol_ready[k + 4] || !hi_enabled);
       end
     end
   end
@@ -85,13 +78,6 @@ module dmt_scheduler (
   assign active_now = round_start ? run_request && (active || &slot_holds) : active;
   assign skip_now = zero_slots != 2'd0 || !slot_holds[slot];
   assign underrun_now = decide && active_now && zero_slots == 2'd0 && !slot_holds[slot];
-
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      real_start[e] = decide && active_now && !skip_now && slot == e[1:0]
-                   && (e < 4 ? lo_enabled : hi_enabled);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -55,6 +55,54 @@ module dmt_tx
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // LOCAL RESETS
+  // The links, the south slots, the splitter and the clip count take the reset through
+  // synchronizers of their own beside their flops, so that no release crosses the die in
+  // one cycle. These hang on a copy of the main synchronizer that drives clears alone. They
+  // leave reset two cycles after the scheduler, long before a command can reach them.
+  logic       local_rst_n;            // clears of the local synchronizers
+  logic [3:0] link_rst_sync_n;        // links and schedule registers of column k
+  logic [3:0] slot_rst_sync_n;        // overlap-add, combiner and DAC flops of slot k
+  logic       splitter_rst_sync_n;
+  logic       clip_rst_sync_n;
+
+  dmt_reset_sync u_local_reset (
+    .clk         (main_clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (local_rst_n)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    dmt_reset_sync u_link_reset (
+      .clk         (main_clk),
+      .rst_n_async (local_rst_n),
+      .test_mode   (test_mode),
+      .rst_sync_n  (link_rst_sync_n[k])
+    );
+
+    dmt_reset_sync u_slot_reset (
+      .clk         (main_clk),
+      .rst_n_async (local_rst_n),
+      .test_mode   (test_mode),
+      .rst_sync_n  (slot_rst_sync_n[k])
+    );
+  end
+
+  dmt_reset_sync u_splitter_reset (
+    .clk         (main_clk),
+    .rst_n_async (local_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (splitter_rst_sync_n)
+  );
+
+  dmt_reset_sync u_clip_reset (
+    .clk         (main_clk),
+    .rst_n_async (local_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (clip_rst_sync_n)
+  );
+
   // TOP RING NODE
   logic [8:0]  ring_link [9];         // ring_link[n] leaves node n
   logic        start_command;
@@ -110,11 +158,18 @@ module dmt_tx
   logic [7:0]       lnk_valid;
   logic [7:0]       lnk_last;
   logic [7:0]       lnk_ready;
-  logic [7:0]       symbol_delivered;
+  logic [7:0]       scheduled_start;
+  logic [7:0]       scheduled_skip;
+  logic [7:0]       scheduled_apply;
+  logic [7:0]       sym_start;
+  logic [7:0]       sym_skip;
+  logic [7:0]       sym_apply;
+  logic [7:0]       symbol_ready;
 
   dmt_splitter u_splitter (
     .clk              (main_clk),
-    .rst_sync_n       (main_rst_sync_n),
+    .rst_sync_n       (splitter_rst_sync_n),
+    .column_rst_sync_n (link_rst_sync_n),
     .handshake_rst_sync_n (handshake_rst_sync_n),
     .scan_en          (scan_en),
     .bs_data          (bs_data),
@@ -131,16 +186,18 @@ module dmt_tx
     .lnk_valid        (lnk_valid),
     .lnk_last         (lnk_last),
     .lnk_ready        (lnk_ready),
-    .symbol_delivered (symbol_delivered),
+    .scheduled_start  (scheduled_start),
+    .scheduled_skip   (scheduled_skip),
+    .scheduled_apply  (scheduled_apply),
+    .sym_start        (sym_start),
+    .sym_skip         (sym_skip),
+    .sym_apply        (sym_apply),
+    .symbol_ready     (symbol_ready),
     .framing_clear    (framing_clear),
     .framing_error    (framing_error)
   );
 
   // SCHEDULER
-  logic [7:0] sym_start;
-  logic [7:0] sym_skip;
-  logic [7:0] sym_apply;
-
   dmt_scheduler u_scheduler (
     .clk              (main_clk),
     .rst_sync_n       (main_rst_sync_n),
@@ -151,10 +208,10 @@ module dmt_tx
     .underrun_clear   (underrun_clear),
     .lo_enabled       (wps_lo != 3'd0),
     .hi_enabled       (wps_hi != 3'd0),
-    .symbol_delivered (symbol_delivered),
-    .sym_start        (sym_start),
-    .sym_skip         (sym_skip),
-    .sym_apply        (sym_apply),
+    .symbol_ready     (symbol_ready),
+    .sym_start        (scheduled_start),
+    .sym_skip         (scheduled_skip),
+    .sym_apply        (scheduled_apply),
     .running          (running),
     .underrun         (underrun)
   );
@@ -362,7 +419,7 @@ module dmt_tx
 
     dmt_overlap_add u_overlap_add (
       .clk        (main_clk),
-      .rst_sync_n (main_rst_sync_n),
+      .rst_sync_n (slot_rst_sync_n[e % 4]),
       .smp_data   (smp_data[e]),
       .smp_sof    (smp_sof[e]),
       .tail_data  (tail_data[PREVIOUS]),
@@ -381,7 +438,7 @@ module dmt_tx
   for (genvar k = 0; k < 4; k++) begin : g_slot
     dmt_combiner u_combiner (
       .clk        (main_clk),
-      .rst_sync_n (main_rst_sync_n),
+      .rst_sync_n (slot_rst_sync_n[k]),
       .lo_data    (sum_data[k]),
       .hi_data    (sum_data[k + 4]),
       .lo_sof     (sum_sof[k]),
@@ -397,7 +454,7 @@ module dmt_tx
   // DAC LANES
   dmt_dac_out u_dac_out (
     .clk        (main_clk),
-    .rst_sync_n (main_rst_sync_n),
+    .rst_sync_n (slot_rst_sync_n),
     .lane_a     (lane_a),
     .lane_b     (lane_b),
     .slot_sof   (slot_sof),
@@ -410,7 +467,7 @@ module dmt_tx
 
   dmt_clip_counter u_clip_counter (
     .clk        (main_clk),
-    .rst_sync_n (main_rst_sync_n),
+    .rst_sync_n (clip_rst_sync_n),
     .clipped    (clipped),
     .clear      (clip_clear),
     .clip_count (clip_count)
