@@ -134,5 +134,21 @@ lnk_ready and ring_out pass through a reset gate after their flop (see the speci
 Engine). hi3's ring_out drives the top's ring_out pin with no register in the top, so its
 budget covers the wire from hi3 to the west edge.
 
-The budget figures are written by the flow from the top floorplan and are listed here after
-the first full pass.
+The budgets, from the engine's functional constraints:
+
+==============================================  ===========  ===========
+ports                                           outside      inside
+==============================================  ===========  ===========
+sym_*, lnk_*, smp_*, tail_*, main scan chains   444 ps       296 ps
+ring_in, ring_out, ring scan chain              3 ns         2 ns
+every port in shift mode                        6 ns         4 ns
+rst_n, ring_rst_n (asynchronous, max delay)     540.7 ps     200 ps
+==============================================  ===========  ===========
+
+The 444 ps come from the longest main-clock wires at the top, about 170 um on M6 and M7
+from the splitter in the north strip to a south-row engine's north pins and from a north-row
+engine's south pins to the south strip: 80 ps of clock to output, 95 ps of wire with two
+repeaters, 60 ps of port-flop skew and 45 ps of setup and uncertainty, with about 160 ps
+left for detours and repair. The reset wires to the far column are about 590 um, so the
+reset's period is split 540.7 ps to the top and 200 ps to the engine, whose own reset paths
+measure about 130 ps.

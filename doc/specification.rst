@@ -398,7 +398,13 @@ is the lo symbol's first word, or the hi symbol's when the low subband is at 0 w
   still taken as the next word in order. A pair's first word without bs_sof is taken
   normally.
 * Each engine has a four-word buffer. A word leaves as eight 32-bit beats, bits 32i+31:32i
-  as beat i, with lnk_last on the last beat of the symbol's last word.
+  as beat i, with lnk_last on the last beat of the symbol's last word. Each buffer has an
+  output stage with one spare beat, so that the engine's lnk_ready drives only the output
+  flops.
+* The targets of the next three words are held as registered one-hot vectors, and each
+  buffer registers whether it has one, two or three words free, so that bs_ready and every
+  write strobe come from registers alone. This is what lets the decisions span the 600 um
+  north strip in one cycle.
 * bs_ready is low while the main domain is in reset, when the next word's buffer is full,
   while a words-per-symbol change is in progress, and while both subbands are at 0 words
   per symbol. Its flop is ANDed with the output of a reset synchronizer of its own, fed by
@@ -416,7 +422,14 @@ Scheduler
 
 The scheduler runs the schedule above. For each engine it counts the complete symbols
 delivered (lnk_last accepted by the engine) minus the symbols started (sym_start without
-sym_skip).
+sym_skip); the counts are kept in the engines' buffers. sym_start, sym_skip and sym_apply
+are registered once more beside each engine, so an engine sees them one cycle after the
+scheduler's count.
+
+Each column's buffers, each south slot, the splitter and the clip counter have their own
+reset synchronizer, hung on a copy of the main one, so that no reset net spans the die.
+Assertion stays immediate, and these units leave reset two cycles after the scheduler and
+the ring node, before any command can reach them.
 
 Overlap-add, combiner and clip
 ------------------------------
