@@ -51,5 +51,27 @@ stage was not reached.
      - \-
      - 12,075
 
+   * - `top-placement`_
+     - dmt_tx (TAPS 2 engines)
+     - placement
+     - 25,349
+     - +32.9
+     - 0
+     - +20.8
+     - \-
+     - \-
+     - 4,955
+   * - `top-placement`_
+     - dmt_engine (reset budget 200 ps)
+     - placement
+     - 71,497
+     - -20.0
+     - -147
+     - +23.0
+     - \-
+     - \-
+     - 12,075
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
+.. _top-placement: top-placement.rst
