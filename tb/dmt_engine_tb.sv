@@ -14,6 +14,7 @@ module dmt_engine_tb;
   localparam int C_B = 2;
   localparam int C_E = 3;
   localparam int C_HOT = 4;
+  localparam int C_INVERSE = 5;
   localparam int P_TYP = 0;
   localparam int P_LONG = 12;
   localparam int P_SHORT = 13;
@@ -896,6 +897,15 @@ module dmt_engine_tb;
         write_coefs(C_B);
         apply_on(F_NONE, C_B);
         repeat (3 * FRAME) @(posedge clk);
+
+        // every coefficient bit at 1 and then at 0: the bitwise complement of the
+        // pass-through, then the pass-through itself
+        write_coefs(C_INVERSE);
+        apply_on(F_START, C_INVERSE);
+        repeat (2 * FRAME) @(posedge clk);
+        write_coefs(C_PASS);
+        apply_on(F_START, C_PASS);
+        repeat (3 * FRAME) @(posedge clk);
         stop_traffic();
       end
     join
@@ -1032,11 +1042,23 @@ module dmt_engine_tb;
     expect_status(16'h0000, "STATUS after a matching symbol");
     mismatch_symbol(P_SHORT);
     mismatch_symbol(P_OVER);
+
+    // the flag is main-domain state: ring_rst_n alone after an odd number of clears keeps
+    // it, and a clear right after the reset works
+    link_queue.push_back(P_LONG);
+    frame(F_START, 1'b0);
+    flush_output();
+    expect_status(16'h0002, "STATUS before ring_rst_n");
+    ring_reset(5);
+    repeat (3) @(posedge ring_clk);
+    expect_status(16'h0002, "STATUS kept across ring_rst_n");
+    clear_status(16'h0002);
+    expect_status(16'h0000, "STATUS after a clear right after ring_rst_n");
     link_queue.push_back(P_TYP + 2);
     frame(F_START, 1'b0);
     flush_output();
     expect_status(16'h0000, "STATUS at the end");
-    if (symbols_out != 6) fail($sformatf("%0d symbols came out, 6 expected", symbols_out));
+    if (symbols_out != 7) fail($sformatf("%0d symbols came out, 7 expected", symbols_out));
   endtask
 
   task automatic mismatch_symbol(input int payload);

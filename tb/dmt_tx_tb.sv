@@ -14,6 +14,7 @@ module dmt_tx_tb;
   localparam int C_PASS = 0;
   localparam int C_A = 1;
   localparam int C_B = 2;
+  localparam int C_INVERSE = 5;
   localparam int P_TOP_LO = 32;
   localparam int P_TOP_HI = 48;
   localparam int P_TOP_MAX_LO = 64;
@@ -35,13 +36,16 @@ module dmt_tx_tb;
   localparam int S_FOUR = 2;
   localparam int S_HI_ONLY = 3;
   localparam int S_LO_ONLY = 4;
-  localparam int STREAM_LO [5] = '{P_TOP_LO, P_TOP_MAX_LO, P_TOP_LO_4, -1, P_TOP_LO};
-  localparam int STREAM_HI [5] = '{P_TOP_HI, P_TOP_MAX_HI, P_TOP_HI_4, P_TOP_HI, -1};
-  localparam int STREAM_LENGTH [5] = '{16, 16, 8, 16, 16};
-  localparam int STREAM_TABLE_LO [5] = '{T_TOP_LO, T_TOP_MAX_LO, T_TOP_LO_4, T_TOP_LO, T_TOP_LO};
-  localparam int STREAM_TABLE_HI [5] = '{T_TOP_HI, T_TOP_MAX_HI, T_TOP_HI_4, T_TOP_HI, T_TOP_HI};
-  localparam int STREAM_WPS_LO [5] = '{3, 4, 4, 0, 3};
-  localparam int STREAM_WPS_HI [5] = '{3, 4, 4, 3, 0};
+  localparam int S_LONG_LO = 5;    // a word of zeros more than the low loading asks for
+  localparam int STREAM_LO [6] = '{P_TOP_LO, P_TOP_MAX_LO, P_TOP_LO_4, -1, P_TOP_LO, P_TOP_LO};
+  localparam int STREAM_HI [6] = '{P_TOP_HI, P_TOP_MAX_HI, P_TOP_HI_4, P_TOP_HI, -1, P_TOP_HI};
+  localparam int STREAM_LENGTH [6] = '{16, 16, 8, 16, 16, 16};
+  localparam int STREAM_TABLE_LO [6] = '{T_TOP_LO, T_TOP_MAX_LO, T_TOP_LO_4, T_TOP_LO, T_TOP_LO,
+                                         T_TOP_LO};
+  localparam int STREAM_TABLE_HI [6] = '{T_TOP_HI, T_TOP_MAX_HI, T_TOP_HI_4, T_TOP_HI, T_TOP_HI,
+                                         T_TOP_HI};
+  localparam int STREAM_WPS_LO [6] = '{3, 4, 4, 0, 3, 4};
+  localparam int STREAM_WPS_HI [6] = '{3, 4, 4, 3, 0, 3};
 
   // RING POSITIONS AND REGISTERS
   localparam int TOP = 0;
@@ -624,6 +628,89 @@ module dmt_tx_tb;
     wait_apply_done();
   endtask
 
+  // ENGINE STATUS
+  task automatic expect_engines(input logic [15:0] low, input logic [15:0] high,
+                                input string what);
+    for (int hop = LO0; hop <= HI3; hop++)
+      host.expect_read(hop, ENGINE_STATUS, 16'hffff, hop < HI0 ? low : high,
+                       $sformatf("%s: STATUS of node %0d", what, hop));
+  endtask
+
+  // A clear written to all low engines at once, then each flag seen to fall.
+  task automatic clear_low_engines(input logic [15:0] bits, input string what);
+    logic [3:0] op;
+    logic [15:0] data;
+    host.transfer(4'd3, 4'(LO0), ENGINE_STATUS, bits, op, data);
+    if (op !== 4'd9)
+      fail($sformatf("%s: clear of the low engines came back as opcode %0d", what, op));
+    for (int hop = LO0; hop < HI0; hop++) begin
+      for (int poll = 0; poll < 20; poll++) begin
+        host.read(hop, ENGINE_STATUS, data);
+        if ((data & bits) == 0) break;
+        if (poll == 19)
+          fail($sformatf("%s: STATUS bits %h of node %0d do not clear", what, bits, hop));
+      end
+    end
+  endtask
+
+  localparam logic [3:0] BEYOND_OPS [4] = '{4'd1, 4'd2, 4'd3, 4'd5};
+
+  // Spans of four and eight nodes from every position. Exactly the nodes covered take the
+  // write, and the frame comes back as done or as a span continue with the count left over.
+  task automatic span_sweep();
+    logic [15:0] held [HI3 + 1];
+    int reads [HI3 + 1];
+    int beyond [4][16];
+    int frame_number;
+    int last;
+    logic [15:0] value;
+    logic [3:0] op;
+    logic [3:0] field;
+    logic [15:0] data;
+    bit came_back;
+    for (int hop = LO0; hop <= HI3; hop++) held[hop] = 16'h0000;
+    for (int size = 4; size <= 8; size += 4) begin
+      for (int first = TOP; first <= HI3; first++) begin
+        value = 16'h1000 | 16'(size << 4) | 16'(first);
+        last = first + size - 1;
+        host.post(size == 4 ? 4'd3 : 4'd5, 4'(first), TAB_DATA0, value, frame_number);
+        for (int hop = LO0; hop <= HI3; hop++) begin
+          if (hop >= first && hop <= last) held[hop] = value;
+          host.post(4'd2, 4'(hop), TAB_DATA0, 16'h0000, reads[hop]);
+        end
+        host.collect(frame_number, op, field, data, came_back);
+        if (last <= HI3 ? (op !== 4'd9 || field !== 4'd0)
+                        : (op !== 4'd4 || field !== 4'(last - HI3 - 1)))
+          fail($sformatf("span of %0d nodes from node %0d came back as %0d/%0d", size, first, op,
+                         field));
+        for (int hop = LO0; hop <= HI3; hop++) begin
+          host.collect(reads[hop], op, field, data, came_back);
+          if (data !== held[hop])
+            fail($sformatf("span of %0d from node %0d: node %0d TAB_DATA0 reads %h, not %h", size,
+                           first, hop, data, held[hop]));
+        end
+      end
+    end
+
+    // Frames addressed past hi3 pass every node with their hop counted down by nine, and no
+    // node takes them.
+    foreach (BEYOND_OPS[index]) begin
+      for (int hop = HI3 + 1; hop < 16; hop++)
+        host.post(BEYOND_OPS[index], 4'(hop), TAB_DATA0, 16'h0abc, beyond[index][hop]);
+    end
+    foreach (BEYOND_OPS[index]) begin
+      for (int hop = HI3 + 1; hop < 16; hop++) begin
+        host.collect(beyond[index][hop], op, field, data, came_back);
+        if (op !== BEYOND_OPS[index] || field !== 4'(hop - HI3 - 1) || data !== 16'h0abc)
+          fail($sformatf("opcode %0d at hop %0d came back as %0d/%0d data %h", BEYOND_OPS[index],
+                         hop, op, field, data));
+      end
+    end
+    for (int hop = LO0; hop <= HI3; hop++)
+      host.expect_read(hop, TAB_DATA0, 16'hffff, held[hop],
+                       $sformatf("TAB_DATA0 of node %0d after frames past the ring", hop));
+  endtask
+
   // TABLES
   int table_redos = 0;
   logic [15:0] held0 [2];        // TAB_DATA0 and TAB_DATA1 of the lo and hi engines
@@ -1130,7 +1217,31 @@ module dmt_tx_tb;
     apply();
     rounds(3);
     if (alt_set >= 0) fail("an apply after ring resets did not switch");
+
+    // engine flags are main-domain state: ring_rst_n alone after an odd number of clears
+    // keeps a set flag, and a clear right after the reset works. A word too many in each low
+    // symbol sets the loading mismatch in the four low engines.
+    drain_lane(0);
+    clear_status(16'h0001);
+    allow_zero = 1'b0;
+    expect_engines(16'h0000, 16'h0000, "before the long symbols");
+    set_wps(4, 3);
+    stream = S_LONG_LO;
+    enc_pause = 1'b0;
+    start_lane();
+    rounds(3);
     stop_lane();
+    expect_engines(16'h0002, 16'h0000, "after low symbols a word too long");
+    clear_low_engines(16'h0002, "first clear");
+    start_lane();
+    rounds(2);
+    stop_lane();
+    expect_engines(16'h0002, 16'h0000, "mismatch set again after one clear");
+    ring_reset(5);
+    expect_engines(16'h0002, 16'h0000, "after ring_rst_n");
+    clear_low_engines(16'h0002, "clear right after ring_rst_n");
+    expect_engines(16'h0000, 16'h0000, "at the end");
+    expect_status(16'h0000, "STATUS at the end");
   endtask
 
   task automatic ring_state(input string what);
@@ -1179,6 +1290,8 @@ module dmt_tx_tb;
     expect_status(16'h0000, "STATUS at the end");
   endtask
 
+  localparam int SWEEP_SETS [2] = '{C_INVERSE, C_PASS};
+
   task automatic test_coef_change();
     int frames [5];
     logic [3:0] op;
@@ -1215,6 +1328,16 @@ module dmt_tx_tb;
     host.expect_read(HI3, COEF0 + 8'd1, 16'hffff, 16'(coef_mem[C_B * 8 + 1]), "hi3 after refusal");
     rounds(4);
     if (alt_set >= 0) fail("the apply did not switch the coefficients");
+
+    // every coefficient bit of every engine at 1 and then at 0: a set that is the bitwise
+    // complement of the pass-through, then the pass-through itself
+    foreach (SWEEP_SETS[index]) begin
+      write_coefs(SWEEP_SETS[index]);
+      alt_set = SWEEP_SETS[index];
+      apply();
+      rounds(3);
+      if (alt_set >= 0) fail($sformatf("the apply of set %0d did not switch", SWEEP_SETS[index]));
+    end
     stop_lane();
     expect_status(16'h0000, "STATUS at the end");
   endtask
@@ -1264,6 +1387,7 @@ module dmt_tx_tb;
     host.write(TOP, CONTROL, 16'h0007);
     wait_command_idle();
     expect_top(CONTROL, 16'hffff, 16'h0000, "CONTROL after an unknown command");
+    span_sweep();
 
     // no word is taken while both subbands are at 0 words
     enc_on = 1'b1;

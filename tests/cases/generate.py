@@ -39,12 +39,15 @@ C_A = 1
 C_B = 2
 C_E = 3
 C_HOT = 4
+C_INVERSE = 5
 COEFS = {
     C_PASS: [1024, 0, 0, 0, 0, 0],
     C_A: [1843, 205, -102, 61, -31, 12],
     C_B: [1843, -150, 240, -80, 20, -9],
     C_E: [1024, 300, -200, 100, -50, 25],
     C_HOT: [2047, 2047, -2048, -2048, 2047, 2047],
+    # every bit the complement of the pass-through's
+    C_INVERSE: [-1025, -1, -1, -1, -1, -1],
 }
 
 # PAYLOADS
@@ -210,6 +213,9 @@ def main():
     for numbers, table in ((P_TOP_MAX_LO, T_TOP_MAX_LO), (P_TOP_MAX_HI, T_TOP_MAX_HI),
                            (P_TOP_LO_4, T_TOP_LO_4), (P_TOP_HI_4, T_TOP_HI_4)):
         cases += [(number, table, C_A) for number in numbers]
+    cases += [(number, T_TYP, C_INVERSE) for number in P_TYP]
+    for numbers, table in ((P_TOP_LO, T_TOP_LO), (P_TOP_HI, T_TOP_HI)):
+        cases += [(number, table, C_INVERSE) for number in numbers]
 
     frames = {}
     for payload, table, coef in cases:
@@ -284,6 +290,8 @@ def check_vectors(tables, payloads, frames):
     assert frames[P_OVER, T_TYP, C_A].mismatch
     assert not frames[P_TYP[0], T_TYP, C_A].mismatch
     assert frames[P_LONG, T_TYP, C_A].samples != frames[P_SHORT, T_TYP, C_A].samples
+    for tap in range(6):
+        assert (COEFS[C_INVERSE][tap] ^ COEFS[C_PASS][tap]) & 0xfff == 0xfff
     peaks = [s for p in P_MAX for s in frames[p, T_MAX, C_HOT].samples]
     assert min(peaks) == -512 and max(peaks) == 511, "hot set must saturate both ways"
     for p in P_TYP:
