@@ -36,7 +36,7 @@ endef
 
 # The environment of a level's layout stages.
 level_env = DESIGN_NAME=$(1) FLOW_DIR=flow RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \
-    SDC_FILE=$($(1)_SDC) ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" $($(1)_SETTINGS)
+    SDC_FILE=$($(1)_SDC) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" $($(1)_SETTINGS)
 
 settings = flow/asap7.mk flow/$(1).mk tools/tools.mk
 layout_scripts = flow/setup.tcl $(settings)
@@ -68,7 +68,7 @@ define run_stage
 	@mkdir -p build/$*/logs
 	@echo "$(1): $* (build/$*/logs/$(1).log)"
 	@env $(call level_env,$*) $(call layout,flow/$(1).tcl,build/$*/logs/$(1).log)
-	@grep -E "^(floorplan|scan_[a-z]+|pdn|place):" build/$*/logs/$(1).log || true
+	@grep -E "^(floorplan|scan_[a-z]+|pdn|place|cts|tree|grt|route|finish):" build/$*/logs/$(1).log || true
 endef
 
 build/%/floorplan.odb: build/%/floorplan.sum
@@ -80,10 +80,54 @@ build/%/pdn.odb: build/%/pdn.sum
 build/%/place.odb: build/%/place.sum
 	$(call run_stage,place)
 
+# CLOCK TREE, ROUTING AND FILL
+build/%/cts.sum: FORCE build/%/place.odb
+	$(call content_sum,build/$*/place.sum flow/cts.tcl $($*_SHIFT_SDC) $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/grt.sum: FORCE build/%/cts.odb
+	$(call content_sum,build/$*/cts.sum flow/grt.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/route.sum: FORCE build/%/grt.odb
+	$(call content_sum,build/$*/grt.sum flow/route.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/finish.sum: FORCE build/%/route.odb
+	$(call content_sum,build/$*/route.sum flow/finish.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+
+build/%/cts.odb: build/%/cts.sum
+	$(call run_stage,cts)
+
+build/%/grt.odb: build/%/grt.sum
+	$(call run_stage,grt)
+
+build/%/route.odb: build/%/route.sum
+	$(call run_stage,route)
+
+# The final database, DEF, netlist and SPEF come from one session.
+build/%/final.odb: build/%/finish.sum
+	$(call run_stage,finish)
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+
+# GDS
+GDS_VERSION := $(shell python3 -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
+
+# The routed DEF with the kit's cell layouts, streamed through the platform's
+# layer map. The SRAMs have no layout and stay black boxes.
+build/%/gds.sum: FORCE build/%/final.odb
+	$(call content_sum,build/$*/finish.sum flow/gds_merge.py $(call settings,$*),$(GDS_VERSION))
+
+build/%/final.gds: build/%/gds.sum
+	@echo "gds: $* (build/$*/logs/gds.log)"
+	@python3 flow/gds_merge.py --tech $(KLAYOUT_TECH) --top $* --black-boxes "$(GDS_BLACK_BOXES)" \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $($*_LEFS)) $(addprefix --gds ,$(SC_GDS) $($*_GDS)) \
+	    build/$*/final.def $@ > build/$*/logs/gds.log 2>&1 || { cat build/$*/logs/gds.log; exit 1; }
+	@grep "^gds_merge: build" build/$*/logs/gds.log
+
 # ENGINE VIEWS
-# LEF and one Liberty file a corner, each written in a session of its own.
-build/dmt_engine/views.sum: FORCE build/dmt_engine/place.odb
-	$(call content_sum,build/dmt_engine/place.sum flow/abstract.tcl $(call layout_scripts,dmt_engine) $(dmt_engine_SDC),$(LAYOUT_VERSION))
+# LEF and one Liberty file a corner from the routed engine, each written in a
+# session of its own.
+build/dmt_engine/views.sum: FORCE build/dmt_engine/final.odb
+	$(call content_sum,build/dmt_engine/finish.sum flow/abstract.tcl $(call layout_scripts,dmt_engine) $(dmt_engine_SDC),$(LAYOUT_VERSION))
 
 build/dmt_engine/views/dmt_engine_%.lib: build/dmt_engine/views.sum
 	@mkdir -p build/dmt_engine/logs
@@ -124,11 +168,13 @@ build/%/equivalence.txt: build/%/equivalence.sum
 
 # TARGETS BY LEVEL AND STAGE
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place,$(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place cts grt route,$(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval $(level)-finish: build/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/place.png))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/floorplan_check.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/equivalence.txt))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place picture check equivalence))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place cts grt route finish gds picture check equivalence))
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))

@@ -25,3 +25,10 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# FILL AND STREAM
+# Each Vt needs fillers of its own, since a gap takes the implant of the cells beside it.
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLACK_BOXES = fakeram_.*|fakeregfile_.*

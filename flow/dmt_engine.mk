@@ -22,5 +22,14 @@ dmt_engine_SETTINGS += PDN_STRAP_PITCH=5.4
 # PLACEMENT
 dmt_engine_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25
 
+# CLOCK TREE AND REPAIR
+# An LVT tree keeps the mean insertion near 250 ps at the slow corner. The
+# skew bound leaves the tree builder no room to spend skew on timing. The
+# ring clock's tree is delayed to the main tree's mean in steps of one RVT
+# buffer, about 17 ps at the slow corner.
+dmt_engine_SETTINGS += CTS_VT=L CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+    CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 SETUP_MARGIN=0 HOLD_MARGIN=10
+
 # ROUTING
-dmt_engine_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5
+# Clock trunks run on M4 and M5, at about 20 ohm/um.
+dmt_engine_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLOCK_LAYER=M4 ROUTING_ADJUSTMENT=0.25

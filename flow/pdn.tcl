@@ -24,7 +24,9 @@ switch $design {
         # through its M4 pins, so the straps over these columns are wide and
         # dense. They run the whole height and reach past the halo over rows
         # of cells, where the rails join them to the rest of the grid. Between
-        # the columns the straps are narrow and sparse.
+        # the columns the straps are narrow and sparse. All of them end at the
+        # core's edge, so that the M5 pins on the north and south edges can
+        # never land on one and the router has room to lead wires off them.
         set core [[ord::get_db_block] getCoreArea]
         set core_x0 [microns [$core xMin]]
         set core_x1 [microns [$core xMax]]
@@ -48,14 +50,14 @@ switch $design {
         set dense 1.44
         set pairs [expr {int(($west_x1 - $core_x0) / $dense)}]
         add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.216 -pitch $dense \
-            -offset 0.1 -number_of_straps $pairs -extend_to_boundary
+            -offset 0.1 -number_of_straps $pairs
         set pairs [expr {int(($core_x1 - $east_x0) / $dense)}]
         add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.216 -pitch $dense \
-            -offset [expr {$core_x1 - $core_x0 - $pairs * $dense + 0.1}] -number_of_straps $pairs -extend_to_boundary
+            -offset [expr {$core_x1 - $core_x0 - $pairs * $dense + 0.1}] -number_of_straps $pairs
         set first [expr {$west_x1 - $core_x0 + 1.2}]
         set pairs [expr {int(($east_x0 - $west_x1 - 2.4) / $pitch) + 1}]
         add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing [expr {$pitch / 2 - 0.216}] -pitch $pitch \
-            -offset $first -number_of_straps $pairs -extend_to_boundary
+            -offset $first -number_of_straps $pairs
         add_pdn_connect -grid core -layers {M1 M2}
         add_pdn_connect -grid core -layers {M2 M5}
 

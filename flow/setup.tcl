@@ -3,14 +3,26 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# One corner a session; layout stages run at the slow one.
-proc read_libraries {{corner SLOW}} {
+# One corner a session up to placement, at the slow one. From the clock tree
+# on, the slow and fast corners share a session, so that each repair sees
+# setup and hold where they bind.
+proc read_libraries {{corners SLOW}} {
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}[string tolower $corners]
+    }
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(${corner}_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib [concat $::env(${corner}_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+            if {$several} {
+                read_liberty -corner [string tolower $corner] $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
@@ -20,10 +32,51 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc read_checkpoint {name} {
-    read_libraries
+# From the clock tree on, the functional and the shift mode are timed
+# together at every corner, as the sign-off times them, so that each repair
+# also sees the hold of paths between the two clock trees, which the shift
+# clock drives at once.
+proc read_modes {corners} {
+    set_mode func
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_[string tolower $corner] -mode shift \
+            -liberty [concat $::env(${corner}_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+    read_mode_constraints
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Both modes' SDC, read again once the tree is built. The flow leaves scan_en
+# free in the functional mode, so that shift paths get their hold repair with
+# the functional ones; the shift mode holds it high, as the sign-off does.
+proc read_mode_constraints {} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        each_mode {set_propagated_clock [all_clocks]}
+    }
+}
+
+# A script run in each mode, the functional one last, which stays current.
+proc each_mode {script} {
+    foreach mode {shift func} {
+        set_mode $mode
+        uplevel 1 $script
+    }
+}
+
+proc read_checkpoint {name {corners SLOW}} {
+    read_libraries $corners
     read_db $::env(RESULTS_DIR)/$name.odb
-    read_constraints
+    if {[llength $corners] > 1} {
+        read_modes $corners
+    } else {
+        read_constraints
+    }
 }
 
 # A setting in microns, snapped down to a step.
@@ -60,4 +113,51 @@ proc scan_twin {master} {
         error "scan_twin: no scan flop SDFH$drive$suffix for [$master getName]"
     }
     return $twin
+}
+
+# CLOCK INSERTION
+# Insertion delay of a clock at each corner over the clock pins of the
+# registers and SRAMs that it reaches, midway between early and late arrival
+# as the budgets count it: {corner {min mean max}}.
+proc clock_insertion {clock mode} {
+    set_mode $mode
+    set head "($clock ^) r "
+    set found {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        if {[string match shift_* $corner] != ($mode eq "shift")} {
+            continue
+        }
+        set times {}
+        foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            set at [string first $head $text]
+            if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set times [lsort -real $times]
+        dict set found $corner [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+    }
+    set_mode func
+    return $found
+}
+
+# Every clock of both modes; scan_clk drives both trees in the shift mode, so
+# its skew is the skew between them.
+proc report_clock_insertion {stage} {
+    set file [open $::env(REPORTS_DIR)/$stage.clock.rpt w]
+    foreach {mode clock} {func clk func ring_clk shift scan_clk} {
+        dict for {corner figures} [clock_insertion $clock $mode] {
+            lassign $figures least mean most
+            set line [format "%s: %s insertion at %s min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
+                $stage $clock $corner $least $mean $most [expr {$most - $least}]]
+            puts $line
+            puts $file $line
+        }
+    }
+    close $file
 }
