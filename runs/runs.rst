@@ -71,7 +71,18 @@ stage was not reached.
      - \-
      - \-
      - 12,075
+   * - `engine-route`_
+     - dmt_engine
+     - GDS
+     - 80,593
+     - +4.3 (sign-off +10.4)
+     - 0
+     - +8.3 (sign-off +8.2)
+     - 0 (499 gcell edges above the adjusted capacity, all with free tracks)
+     - 0
+     - 14,039
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
+.. _engine-route: engine-route.rst
