@@ -148,8 +148,8 @@ build/%/picture.sum: FORCE build/%/place.odb
 build/%/check.sum: FORCE build/%/place.odb
 	$(call content_sum,build/$*/place.sum flow/check_floorplan.py,$($*_SETTINGS))
 
-build/%/equivalence.sum: FORCE build/%/place.odb
-	$(call content_sum,build/$*/place.sum build/$*/synth.sum tools/equivalence.sh tools/drop_ports.py,$(EQUIVALENCE_VERSION))
+build/%/equivalence.sum: FORCE $$($$*_LAST_NETLIST)
+	$(call content_sum,$($*_LAST_NETLIST) build/$*/synth.sum tools/equivalence.sh tools/drop_ports.py,$(EQUIVALENCE_VERSION))
 
 build/%/place.png: build/%/picture.sum
 	QT_QPA_PLATFORM=offscreen DEF=build/$*/place.def IMAGE=$@ \
@@ -163,7 +163,7 @@ build/%/floorplan_check.txt: build/%/check.sum
 # The last netlist of the flow against the RTL.
 build/%/equivalence.txt: build/%/equivalence.sum
 	@echo "equivalence: $* (build/$*/equivalence/)"
-	@$(call equivalence,$*,build/$*/place.v,build/$*/equivalence) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@$(call equivalence,$*,$($*_LAST_NETLIST),build/$*/equivalence) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@ && tail -3 $@
 
 # TARGETS BY LEVEL AND STAGE
@@ -183,11 +183,12 @@ place: $(addsuffix -place,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
 # The model's tests, then lock, design, bench and mutants at both levels, the
-# flow at full size as far as it goes (placement for now), the early
-# constraint check on each placed DEF, the floorplan and scan check, the
-# project's own checks, and the last netlist against the RTL. Each sign-off
-# run has its own output folder, since a run empties its folder. The closing
-# line counts the commands of the recipe, each of which stops make on failure.
+# flow at full size as far as each level goes (the engine through routing, GDS
+# and its views, the top through placement), the early constraint check on each
+# placed DEF, the floorplan and scan check, the project's own checks, and the
+# last netlist of each level against the RTL. Each sign-off run has its own
+# output folder, since a run empties its folder. The closing line counts the
+# commands of the recipe, each of which stops make on failure.
 CI_STEPS = 9
 
 ci: build/.ready

@@ -33,3 +33,6 @@ dmt_engine_SETTINGS += CTS_VT=L CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_
 # ROUTING
 # Clock trunks run on M4 and M5, at about 20 ohm/um.
 dmt_engine_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLOCK_LAYER=M4 ROUTING_ADJUSTMENT=0.25
+
+# EQUIVALENCE
+dmt_engine_LAST_NETLIST = build/dmt_engine/final.v

@@ -81,8 +81,19 @@ stage was not reached.
      - 0 (499 gcell edges above the adjusted capacity, all with free tracks)
      - 0
      - 14,039
+   * - `engine-signoff`_
+     - dmt_engine
+     - sign-off, whole run
+     - 71,492 (synthesized)
+     - +10.4
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - 13,128
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
 .. _engine-route: engine-route.rst
+.. _engine-signoff: engine-signoff.rst

@@ -56,3 +56,41 @@ output_ns = [0.0, 6.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef_stage.done_toggle", "u_ring_node.clear_toggle", "u_ring_node.coef_toggle", "u_ring_node.table_toggle", "u_status.flags", "u_tables.done_toggle"]
+reason = "request and acknowledge toggles and the sticky status flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_in_main.stage", "u_ring_reset_sync.stage"]
+reason = "the ring reset into its own synchronizer and its copy in the main domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_in_ring.stage", "u_main_reset_sync.stage", "u_ready_reset_sync.stage"]
+reason = "the main reset into its own synchronizers and its copy in the ring domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset_in_ring.stage[1]"]
+reason = "the ring domain's copy of rst_n, read by the main domain's guard through three flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.table_index", "u_ring_node.table_entry", "u_ring_node.table_write"]
+reason = "held by the ring node from a table request until its acknowledge, and used by the main domain only after the request toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shadow"]
+reason = "the coefficient shadows, held from a coefficient request until its acknowledge, copied only after the request toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tables.read_entry"]
+reason = "a table read's result, held by the main domain until the next command, taken by the ring node only after the acknowledge toggle's synchronizer"
