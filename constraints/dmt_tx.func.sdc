@@ -77,14 +77,21 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS
-# rst_n and ring_rst_n are asynchronous. They reach the top's reset
-# synchronizers within one main period. Inside an engine they take up to
-# 200 ps to its own synchronizers, which the engine's constraints hold, so
-# they reach the engines' reset pins 200 ps sooner. The engine's views carry
-# no arcs from these pins, and the bound at the pins is the top's whole share.
-set engine_resets [get_pins -of_objects [get_cells -filter "ref_name == dmt_engine"] -filter "name == rst_n || name == ring_rst_n"]
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [all_registers -async_pins]
-set_max_delay 540.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $engine_resets
+# rst_n and ring_rst_n are asynchronous. rst_n reaches the top's reset
+# synchronizers within one main period. Inside an engine it takes up to 200 ps
+# to the engine's own synchronizers, which the engine's constraints hold, so it
+# reaches the engines' reset pins 200 ps sooner. The engine's views carry no
+# arcs from these pins, and the bound at the pins is the top's whole share.
+set engine_main_resets [get_pins -of_objects [get_cells -filter "ref_name == dmt_engine"] -filter "name == rst_n"]
+set engine_ring_resets [get_pins -of_objects [get_cells -filter "ref_name == dmt_engine"] -filter "name == ring_rst_n"]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay 540.7 -ignore_clock_latency -from [get_ports rst_n] -to $engine_main_resets
+# ring_rst_n belongs to the 200 MHz ring domain, so it is held to the ring
+# ports' 2.5 ns, 200 ps of it inside the engines. Its copies in the main domain
+# pass synchronizers of their own, and the order in which they release across
+# the engines does not matter, since each clears only its own toggle ends.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -async_pins]
+set_max_delay 2300 -ignore_clock_latency -from [get_ports ring_rst_n] -to $engine_ring_resets
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -142,7 +142,8 @@ ports                                           outside      inside
 sym_*, lnk_*, smp_*, tail_*, main scan chains   444 ps       296 ps
 ring_in, ring_out, ring scan chain              3 ns         2 ns
 every port in shift mode                        6 ns         4 ns
-rst_n, ring_rst_n (asynchronous, max delay)     540.7 ps     200 ps
+rst_n (asynchronous, max delay)                 540.7 ps     200 ps
+ring_rst_n (asynchronous, max delay)            2.3 ns       200 ps
 ==============================================  ===========  ===========
 
 The 444 ps come from the longest main-clock wires at the top, about 170 um on M6 and M7
@@ -150,5 +151,7 @@ from the splitter in the north strip to a south-row engine's north pins and from
 engine's south pins to the south strip: 80 ps of clock to output, 95 ps of wire with two
 repeaters, 60 ps of port-flop skew and 45 ps of setup and uncertainty, with about 160 ps
 left for detours and repair. The reset wires to the far column are about 590 um, so the
-reset's period is split 540.7 ps to the top and 200 ps to the engine, whose own reset paths
-measure about 130 ps.
+main reset's period is split 540.7 ps to the top and 200 ps to the engine, whose own reset
+paths measure about 130 ps. ring_rst_n belongs to the ring domain and is held to the ring
+ports' 2.5 ns. Its copies in the main domain pass synchronizers of their own, and the order
+in which they release across the engines does not matter.

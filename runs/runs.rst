@@ -91,6 +91,16 @@ stage was not reached.
      - \-
      - 0
      - 13,128
+   * - `top-placement`_
+     - dmt_tx (routed engine views)
+     - placement
+     - 25,349
+     - +33.3
+     - 0
+     - +19.0
+     - \-
+     - \-
+     - 4,955
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst

@@ -36,3 +36,23 @@ re-placement after resynthesis with the new reset budget, not from its reset pat
 latency check still reads 4 cycles for every engine, the four-state, SLVT (5.8% at the
 placed top) and scan checks pass, both placed netlists prove equal to the RTL, and the top
 testbench passes all ten runs.
+
+Again with the routed engine's views
+------------------------------------
+
+Once the engine's views came from its routed database, the top placed in a clean checkout
+at::
+
+   worst slack max -58.01   tns max -115.09   worst slack min 16.45
+   -58.01 ring_rst_n -> u_engine_hi3/ring_rst_n
+   -57.08 ring_rst_n -> u_engine_lo3/ring_rst_n
+
+The path to the far column was a chain of a dozen small buffers, 598.7 ps against the
+540.7 ps bound. That bound was the main clock's, but ring_rst_n belongs to the 200 MHz ring
+domain, and its copies in the main domain pass synchronizers whose release order across the
+engines does not matter. It is now held to the ring ports' 2.5 ns (2.3 ns outside the
+engines), while rst_n keeps its 540.7 ps. The top then placed at::
+
+   worst slack max 33.33   tns max 0.00   worst slack min 19.00
+
+with the worst paths in the local reset synchronizers' fan-out.
