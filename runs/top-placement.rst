@@ -56,3 +56,10 @@ engines), while rst_n keeps its 540.7 ps. The top then placed at::
    worst slack max 33.33   tns max 0.00   worst slack min 19.00
 
 with the worst paths in the local reset synchronizers' fan-out.
+
+.. image:: ../doc/images/dmt_tx_place.png
+   :width: 600
+   :alt: placed top
+
+The placed top: lo0 to lo3 in the north row and hi0 to hi3 in the south row, with the
+top's cells in the edge strips and channels (cells too small to draw at this scale).
