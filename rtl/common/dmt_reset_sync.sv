@@ -7,6 +7,7 @@ module dmt_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       bypass;
 
   // The only asynchronous reset of the design.
   always_ff @(posedge clk or negedge rst_n_async) begin
@@ -17,7 +18,15 @@ module dmt_reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin
-  assign rst_sync_n = test_mode ? rst_n_async : stage[1];
+  // Scan controls the reset directly from the pin. The bypass is a cell of its
+  // own so that synthesis cannot merge it into the gates behind the
+  // synchronizer, where test_mode = 0 would no longer block the raw reset.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (rst_n_async),
+    .Y (bypass)
+  );
+
+  assign rst_sync_n = bypass | (~test_mode & stage[1]);
 
 endmodule
