@@ -26,7 +26,7 @@ check-xprop: check-xprop-dmt_tx check-xprop-dmt_engine
 
 # ENGINE PORT TO DAC PIN LATENCY
 # The top runs with stand-ins for the engines.
-latency_FILES = $(filter-out rtl/engine/%,$(dmt_tx_RTL)) rtl/models/icg_cell_model.sv \
+latency_FILES = $(filter-out rtl/engine/%,$(dmt_tx_RTL)) rtl/models/icg_cell_model.sv rtl/models/and_cell_model.sv \
     tests/checks/latency_check_pkg.sv tests/checks/engine_stub.sv tests/checks/latency_tb.sv
 
 check-latency: build/.ready
