@@ -22,8 +22,10 @@ switch $design {
 
         # The SRAMs stand in a west and an east column. Each SRAM draws 2 mW
         # through its M4 pins, so the straps over these columns are wide and
-        # dense. They run the whole height and reach past the halo over rows
-        # of cells, where the rails join them to the rest of the grid. Between
+        # dense. They run the whole height and reach two pairs past the halo
+        # over rows of cells, where the rails join them to the rest of the
+        # grid. With one pair, the SRAM clock drivers at the rows' ends hung
+        # on 2 um of bare M1 rail and dropped 5 mV on VSS. Between
         # the columns the straps are narrow and sparse. All of them end at the
         # core's edge, so that the M5 pins on the north and south edges can
         # never land on one and the router has room to lead wires off them.
@@ -44,7 +46,7 @@ switch $design {
                 set east_x0 [expr {min($east_x0, [microns [$box xMin]])}]
             }
         }
-        set reach [expr {$::env(MACRO_PLACE_HALO) + 1.44}]
+        set reach [expr {$::env(MACRO_PLACE_HALO) + 2.88}]
         set west_x1 [expr {$west_x1 + $reach}]
         set east_x0 [expr {$east_x0 - $reach}]
         set dense 1.44
