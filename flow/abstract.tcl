@@ -19,11 +19,10 @@ set_propagated_clock [all_clocks]
 read_spef $results/final.spef
 
 # While test_mode is low the reset ports reach only the synchronizers' clears,
-# which the engine's constraints bound. Synthesis merges the test-mode bypass
-# into the gates behind the synchronizers, where case analysis cannot block
-# it, and the model keeps no exception with -to, so it would turn those gates
-# into setup checks of nearly a period at the reset pins. The top bounds the
-# pins to its own share instead.
+# which the engine's constraints bound by a maximum delay. The model keeps no
+# such exception and would turn the clears into recovery arcs against the
+# clock, so the reset pins are cut here and the top bounds them to its own
+# share instead.
 set_false_path -from [get_ports {rst_n ring_rst_n}]
 
 file mkdir $results/views

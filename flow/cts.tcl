@@ -66,7 +66,9 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set leaves [leaf_buffers $root]
+if {[dict size $sram_clocks]} {
+    set leaves [leaf_buffers $root]
+}
 dict for {sram pins} $sram_clocks {
     lassign [center [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]] x y
     set nearest ""
