@@ -113,8 +113,8 @@ GDS_VERSION := $(shell python3 -c 'import klayout.db; print(klayout.db.__version
 
 # The routed DEF with the kit's cell layouts, streamed through the platform's
 # layer map. The SRAMs have no layout and stay black boxes.
-build/%/gds.sum: FORCE build/%/final.odb
-	$(call content_sum,build/$*/finish.sum flow/gds_merge.py $(call settings,$*),$(GDS_VERSION))
+build/%/gds.sum: FORCE build/%/final.odb $$($$*_GDS)
+	$(call content_sum,build/$*/finish.sum flow/gds_merge.py $($*_GDS) $(call settings,$*),$(GDS_VERSION))
 
 build/%/final.gds: build/%/gds.sum
 	@echo "gds: $* (build/$*/logs/gds.log)"

@@ -10,6 +10,7 @@ dmt_tx_SYNTH_LIBS =
 dmt_tx_LEFS = build/dmt_engine/views/dmt_engine.lef
 dmt_tx_LIBS = build/dmt_engine/views/dmt_engine_slow.lib
 dmt_tx_FLOORPLAN_INPUTS = $(dmt_tx_LEFS) $(dmt_tx_LIBS)
+dmt_tx_GDS = build/dmt_engine/final.gds
 
 # FLOORPLAN
 # Edge strips start at the plan's widths and grow to hold their logic at the
