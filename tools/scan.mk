@@ -1,5 +1,5 @@
 # SCAN SHIFT
-# Each level's chains are traced in its placed netlist, the top's through the
+# Each level's chains are traced in its routed netlist, the top's through the
 # engines' own netlist, and then shifted through in four states. The kit's cell
 # models are RVT only and a cell's function does not depend on its threshold
 # voltage, so the simulation reads copies of the netlists with every LVT and
@@ -11,9 +11,9 @@ scan_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
 scan_MODELS = rtl/models/fakeram_32x46.sv rtl/models/fakeregfile_64x64.sv
 
-scan_dmt_engine_NETLISTS = build/dmt_engine/place.v
+scan_dmt_engine_NETLISTS = build/dmt_engine/final.v
 scan_dmt_engine_BENCH = scan_engine_tb
-scan_dmt_tx_NETLISTS = build/dmt_tx/place.v build/dmt_engine/place.v
+scan_dmt_tx_NETLISTS = build/dmt_tx/final.v build/dmt_engine/final.v
 scan_dmt_tx_BENCH = scan_tb
 
 # $(call scan_copy,NETLIST): the RVT copy of a level's netlist.
@@ -35,10 +35,10 @@ define scan_shift
 	@grep "^scan" $(CHECKS_DIR)/scan_$(1).log
 endef
 
-check-scan-dmt_engine: build/.ready build/dmt_engine/place.odb
+check-scan-dmt_engine: build/.ready build/dmt_engine/final.odb
 	$(call scan_shift,dmt_engine)
 
-check-scan-dmt_tx: build/.ready build/dmt_tx/place.odb build/dmt_engine/place.odb
+check-scan-dmt_tx: build/.ready build/dmt_tx/final.odb build/dmt_engine/final.odb
 	$(call scan_shift,dmt_tx)
 
 check-scan: check-scan-dmt_engine check-scan-dmt_tx
