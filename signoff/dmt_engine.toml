@@ -1,4 +1,4 @@
-include = "signoff/dmt_engine.limits.toml"
+include = ["signoff/dmt_engine.limits.toml", "signoff/dmt_engine.feed.toml"]
 design = "designs/dmt_engine.json"
 
 [files]
