@@ -72,8 +72,10 @@ set sram_read_clocks [concat [get_pins -of_objects $table_rams -filter "name == 
 set sram_inputs [get_pins -of_objects [concat $table_rams $register_files] -filter "direction == input && !is_clock"]
 # SRAM margin, read side: from the read clock to the registers that take the data.
 set_max_delay 660.7 -from $sram_read_clocks
-# SRAM margin, write side: address, data and enables.
-set_max_delay 660.7 -to $sram_inputs
+# SRAM margin, write side: address, data and enables from the main clock. The
+# ring node's table writes keep the crossing bound below, which leaves clock
+# latency out: with it, the top's longer ring tree ate the margin.
+set_max_delay 660.7 -from [get_clocks clk] -to $sram_inputs
 
 # CONFIGURATION RING
 set_input_delay {*}[at_mean_arrival ring_clk] -max 3000 [get_ports {ring_in[*]}]

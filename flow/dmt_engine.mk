@@ -26,9 +26,11 @@ dmt_engine_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25
 # An LVT tree keeps the mean insertion near 250 ps at the slow corner. The
 # skew bound leaves the tree builder no room to spend skew on timing. The
 # ring clock's tree is delayed to the main tree's mean in steps of one RVT
-# buffer, about 17 ps at the slow corner.
+# buffer, about 17 ps at the slow corner. Setup is repaired to 10 ps, since
+# the engine's view turns its worst inner path into the clock pin's minimum
+# period: repaired to 0, that was 742.9 ps against the 740.7 ps period.
 dmt_engine_SETTINGS += CTS_VT=L CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
-    CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 SETUP_MARGIN=0 HOLD_MARGIN=10
+    CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 SETUP_MARGIN=10 HOLD_MARGIN=10
 
 # ROUTING
 # Clock trunks run on M4 and M5, at about 20 ohm/um.
