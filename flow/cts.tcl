@@ -23,6 +23,21 @@ foreach pin [get_pins -of_objects $sram_cells -filter "is_clock"] {
 }
 puts "cts: [dict size $sram_clocks] SRAMs held off the tree"
 
+# CLOCK PORTS
+# Where a clock port feeds a gate rather than the tree, as the top's clock
+# muxes do, it drives a buffer of its own at the pin.
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+    foreach name {clk ring_clk} {
+        set port [[ord::get_db_block] findBTerm $name]
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set location [list [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + 1.0}] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [$port getNet] \
+            -buffer_name ${name}_port -net_name ${name}_port -location $location]
+        set_dont_touch $buffer
+    }
+}
+
 # TREE
 set tree_cells [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_$::env(CTS_VT)] {get_name $cell}]]
 clock_tree_synthesis -buf_list $tree_cells -max_skew $::env(CTS_MAX_SKEW)
@@ -115,6 +130,38 @@ while {[set ring [mean_insertion ring_clk]] < $target - $::env(CLOCK_DELAY_STEP)
     incr delays
 }
 puts [format "cts: ring clock delayed by %d cells to %.1f ps, against %.1f ps of the main tree" $delays $ring $target]
+
+# ENGINE RING CLOCKS
+# An engine balances its two trees inside, and in the shift mode scan_clk
+# drives both from the top. Each engine's ring_clk pin is delayed to the
+# arrival at its clk pin, or the engine's ring-to-main paths miss hold in the
+# shift mode by as much as the top's trees differ at the far engines.
+proc shift_arrival {pin} {
+    set_mode shift
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
+    set_mode func
+    if {![regexp {\(scan_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "cts: no shift clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+foreach engine [get_cells -filter "ref_name == dmt_engine"] {
+    set name [get_full_name $engine]
+    set clock_pin [get_pins $name/clk]
+    set ring_pin [get_pins $name/ring_clk]
+    set box [[sta::sta_to_db_pin $ring_pin] getBBox]
+    set location [list [expr {[microns [$box xMin]] - 2.0}] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set delays 0
+    while {[set ring [shift_arrival $ring_pin]] < [set main [shift_arrival $clock_pin]] - $::env(CLOCK_DELAY_STEP) / 2} {
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $ring_pin \
+            -buffer_name engine_ring_delay -net_name engine_ring_delay -location $location]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr delays
+    }
+    puts [format "cts: %s ring_clk pin delayed by %d cells to %.1f ps, against %.1f ps at its clk pin" $name $delays $ring $main]
+}
 
 # PORT BUDGETS
 # The SDC is read again with the tree in place, so that every port delay

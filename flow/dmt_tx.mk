@@ -31,9 +31,11 @@ dmt_tx_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25 PLACE_SETUP_MARGIN=25
 # pin lies about 590 um from the clock port, so the tree is built in SLVT: in
 # LVT the pins were clocked at about 380 ps and the top's registers at 640,
 # next to the block's 650 ps cap. The ring clock's tree is delayed to the main
-# tree's mean as in the engine.
+# tree's mean as in the engine, and each engine's ring_clk pin to its clk pin.
+# The clock ports meet the clock muxes through a buffer at the pin.
 dmt_tx_SETTINGS += CTS_VT=SL CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
-    CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 SETUP_MARGIN=0 HOLD_MARGIN=10
+    CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 \
+    SETUP_MARGIN=0 HOLD_MARGIN=10
 
 # ROUTING
 dmt_tx_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 ROUTING_ADJUSTMENT=0.25
