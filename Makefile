@@ -14,8 +14,9 @@ include flow/dmt_tx.mk
 include tools/tools.mk
 include tools/checks.mk
 include tools/scan.mk
+include tools/flat.mk
 
-.PHONY: all synth floorplan pdn place ci clean FORCE
+.PHONY: all synth floorplan pdn place ci signoff clean FORCE
 all: place
 
 # BUILD FOLDER
@@ -59,7 +60,7 @@ build/%/floorplan.sum: FORCE build/%/synth.v $$($$*_FLOORPLAN_INPUTS)
 	$(call content_sum,build/$*/synth.v $($*_FLOORPLAN_INPUTS) $($*_SDC) flow/floorplan.tcl flow/scan_swap.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/pdn.sum: FORCE build/%/floorplan.odb
-	$(call content_sum,build/$*/floorplan.sum flow/pdn.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+	$(call content_sum,build/$*/floorplan.sum flow/pdn.tcl flow/pdn_$*.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/place.sum: FORCE build/%/pdn.odb
 	$(call content_sum,build/$*/pdn.sum flow/place.tcl flow/scan_stitch.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
@@ -139,6 +140,19 @@ build/dmt_engine/views/dmt_engine.lef: build/dmt_engine/views/dmt_engine_slow.li
 views: $(addprefix build/dmt_engine/views/dmt_engine_,slow.lib typical.lib fast.lib)
 .PHONY: views
 
+# ENGINE FEED POINTS
+# The engine's IR drop is judged fed only where the top's M6 straps cross its
+# M5 pins. The points are committed with the engine's sign-off configuration;
+# this check writes them again from both layouts and fails when they differ.
+engine-feed: build/dmt_tx/place.odb build/dmt_engine/final.odb
+	@mkdir -p build/checks
+	python3 scripts/engine_feed.py --top build/dmt_tx/place.def --block build/dmt_engine/final.def \
+	    --output build/checks/dmt_engine.feed.toml
+	@diff <(grep -v '^#' signoff/dmt_engine.feed.toml) <(grep -v '^#' build/checks/dmt_engine.feed.toml) \
+	    || { echo "engine-feed: signoff/dmt_engine.feed.toml is out of date"; exit 1; }
+	@echo "engine-feed: signoff/dmt_engine.feed.toml matches both layouts"
+.PHONY: engine-feed
+
 # PICTURES, CHECKS AND EQUIVALENCE
 # These read the placed design, and rerun when its stage or their own script
 # changes.
@@ -182,26 +196,58 @@ pdn: $(addsuffix -pdn,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The model's tests, then lock, design, bench and mutants at both levels, the
-# flow at full size as far as each level goes (the engine through routing, GDS
-# and its views, the top through placement), the early constraint check on each
-# placed DEF, the floorplan and scan check, the project's own checks, and the
-# last netlist of each level against the RTL. Each sign-off run has its own
-# output folder, since a run empties its folder. The closing line counts the
-# commands of the recipe, each of which stops make on failure.
-CI_STEPS = 9
+# The model's tests, then lock, design, bench, coverage and mutants at both
+# levels, the flow at full size through detailed routing, fill and GDS at both
+# levels with the engine's views between them, the engine's IR feed points
+# against both layouts, the early constraint check on each placed DEF, the routed layouts' constraints, placement, macros, grid,
+# routing and slack, the floorplan and scan check, the project's own checks,
+# and the routed netlist of each level against the RTL. Each sign-off run has
+# its own output folder, since a run empties its folder; a miss that
+# signoff/pending lists leaves a run open, and any other fails it. The closing
+# line counts the commands of the recipe, each of which stops make on failure.
+CI_STEPS = 12
+CI_ROUTED = lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack
 
 ci: build/.ready
 	python3 -m pytest -q model
-	signoff run signoff/dmt_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_dmt_engine
-	signoff run signoff/dmt_tx.toml --only lock,design,bench,mutants --out build/signoff/ci_dmt_tx
-	$(MAKE) place views
+	signoff run signoff/dmt_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dmt_engine
+	signoff run signoff/dmt_tx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dmt_tx
+	$(MAKE) dmt_engine-gds views dmt_tx-gds
+	$(MAKE) engine-feed
 	signoff run signoff/dmt_engine.toml --early build/dmt_engine/place.def
 	signoff run signoff/dmt_tx.toml --early build/dmt_tx/place.def
+	signoff run signoff/dmt_engine.toml --only $(CI_ROUTED) --out build/signoff/ci_routed_dmt_engine
+	signoff run signoff/dmt_tx.toml --only $(CI_ROUTED) --out build/signoff/ci_routed_dmt_tx
 	$(MAKE) dmt_engine-check dmt_tx-check
-	$(MAKE) checks check-scan
+	$(MAKE) checks check-scan VT_STAGE=final
 	$(MAKE) dmt_engine-equivalence dmt_tx-equivalence
 	@echo "ci: $(CI_STEPS) passed, 0 failed"
+
+# SIGN-OFF
+# Every level from its RTL to GDS, then one whole sign-off run at a time, the
+# engine first since the top's run reads its verdict, and the project's own
+# checks. Every step runs even when one before it fails, and the target fails
+# at the end if any did.
+SIGNOFF_STEPS = \
+    "$(MAKE) engine-feed" \
+    "signoff run signoff/dmt_engine.toml" \
+    "signoff run signoff/dmt_tx.toml" \
+    "$(MAKE) dmt_engine-check dmt_tx-check" \
+    "$(MAKE) checks check-scan VT_STAGE=final" \
+    "$(MAKE) flat-timing" \
+    "python3 scripts/sram_ir.py build/signoff/dmt_engine build/signoff/dmt_tx" \
+    "$(MAKE) dmt_engine-equivalence dmt_tx-equivalence"
+
+signoff: build/.ready
+	$(MAKE) dmt_engine-gds views dmt_tx-gds
+	@failed=0; steps=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    steps=$$((steps + 1)); \
+	    echo "signoff step: $$step"; \
+	    $$step || { echo "signoff step failed: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed of $$steps steps failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
