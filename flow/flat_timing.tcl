@@ -61,9 +61,8 @@ set_propagated_clock [all_clocks]
 # The top's SDC leaves out what the engine's own constraints set inside it,
 # which its view carries for the top alone. Flat, the SRAMs keep their 10%
 # derate, since their views are typical only, and in the functional mode the
-# 80 ps that their paths must keep. As in the engine's own timing, the bound
-# on the SRAM inputs also takes the ring domain's table writes, which then
-# count clock latency rather than the crossing's bound.
+# 80 ps that their paths from the main clock must keep. As in the engine's
+# own timing, the ring domain's table writes keep the crossing's bound.
 set sram_cells [get_cells -hierarchical -filter "ref_name == fakeram_32x46 || ref_name == fakeregfile_64x64"]
 if {$view eq "flat"} {
     set sram_masters [get_lib_cells {*/fakeram_32x46 */fakeregfile_64x64}]
@@ -73,7 +72,7 @@ if {$view eq "flat"} {
         set sram_read_clocks [get_pins -of_objects $sram_cells -filter "name == clk || name == rclk"]
         set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && !is_clock"]
         set_max_delay 660.7 -from $sram_read_clocks
-        set_max_delay 660.7 -to $sram_inputs
+        set_max_delay 660.7 -from [get_clocks clk] -to $sram_inputs
     }
 }
 read_parasitics
