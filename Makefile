@@ -169,6 +169,14 @@ build/%/place.png: build/%/picture.sum
 	QT_QPA_PLATFORM=offscreen DEF=build/$*/place.def IMAGE=$@ \
 	    LEFS="$(TECH_LEF) $(SC_LEF) $($*_LEFS)" openroad -no_init -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1
 
+# The routed layout with its signal and clock wires.
+build/%/route_picture.sum: FORCE build/%/final.odb
+	$(call content_sum,build/$*/finish.sum flow/picture.tcl,)
+
+build/%/route.png: build/%/route_picture.sum
+	QT_QPA_PLATFORM=offscreen DEF=build/$*/final.def IMAGE=$@ WIRES=1 \
+	    LEFS="$(TECH_LEF) $(SC_LEF) $($*_LEFS)" openroad -no_init -exit flow/picture.tcl > build/$*/logs/route_picture.log 2>&1
+
 # The floorplan and scan targets.
 build/%/floorplan_check.txt: build/%/check.sum
 	env $(call level_env,$*) python3 flow/check_floorplan.py $* build/$*/place.def > $@.new || { cat $@.new; rm $@.new; exit 1; }
@@ -186,9 +194,10 @@ $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place cts grt route,$(ev
 $(foreach level,$(LEVELS),$(eval $(level)-finish: build/$(level)/final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/place.png))
+$(foreach level,$(LEVELS),$(eval $(level)-route-picture: build/$(level)/route.png))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/floorplan_check.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/equivalence.txt))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place cts grt route finish gds picture check equivalence))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place cts grt route finish gds picture route-picture check equivalence))
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
