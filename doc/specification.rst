@@ -643,7 +643,8 @@ Power and IR
 ============
 
 * The engine has M1 and M2 followpins and M5 straps, and its supply pins are on M5 with no
-  supply above. The SRAMs' M4 power pins are joined by M5 straps over them.
+  supply above. The SRAMs' M4 power pins are joined by M5 straps over them, 0.6 um wide at a
+  1.44 um pitch a pair, which reach two pairs past the SRAMs' halo over the rows.
 * The top has an M8 and M9 mesh and M6 and M7 straps down to the engines' M5 pins, sparse
   enough to leave M6 and M7 for signals over the engines.
 * The top's M9 straps are fed where the chip's grid crosses them, modeled as source points
@@ -767,6 +768,12 @@ plan the tree as follows:
   channel (and the west strip for column 0) to the clock pins at mid-height on the engines'
   west edges.
 * SRAM clock pins hang on the register tree.
+* The top's tree is built in SLVT. In LVT it reached the far engines' pins at about 380 ps and
+  the top's registers at 640 ps.
+* In the shift mode scan_clk drives both trees, and each engine balances its own two trees
+  inside. At the top, each engine's ring_clk pin is therefore delayed until it is no more
+  than half a delay step ahead of its clk pin, or the engine's ring-to-main paths miss hold.
+* The top's clk and ring_clk pins drive a buffer ahead of the clock muxes.
 
 The cap matches the encoder's and the DAC interface's clocks.
 
@@ -795,8 +802,11 @@ multiplier output is registered and the adder trees are split.
 
 The SRAMs have typical views only. Their clock to read data is 218 ps in those views, 240 ps
 with the 10% derate that they take, and 305 to 327 ps if the macro is as much slower at SS as
-the kit's cells (1.4 to 1.5 times). SRAM paths therefore keep at least 80 ps of slack, and
-paths through them are estimates.
+the kit's cells (1.4 to 1.5 times). SRAM paths from the main clock therefore keep at least
+80 ps of slack, and paths through them are estimates. The ring node's table writes are
+crossings and keep the crossing bound of one main period without clock latency instead.
+The engine repairs setup to 10 ps, because its timing view turns the worst inner path into
+the minimum period of its clk pin, which the top checks against the period.
 
 The top's ports are bs_* 330 ps (input, and output for bs_ready), dac_* 260 ps output with
 flops beside the pins, and ring_* 2.5 ns. The engine's port budgets are the project's own.
