@@ -42,7 +42,7 @@ reason = "chains are stitched after the first global placement; the RTL ties sca
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.apply_toggle", "u_ring_node.command_toggle", "u_ring_node.main_apply_ack", "u_ring_node.main_command_ack", "u_splitter.framing_error", "u_scheduler.active", "u_scheduler.run_request", "u_scheduler.underrun"]
+from = ["u_ring_node.apply_toggle", "u_ring_node.command_toggle", "u_ring_node.main_apply_ack", "u_ring_node.main_command_ack", "u_splitter.framing_error", "u_scheduler.underrun", "u_ring_node.running_level"]
 reason = "request and acknowledge toggles of the ring commands and applies, and the status levels read by the ring, each into a two-flop synchronizer"
 
 [[crossing]]

@@ -88,9 +88,20 @@ module dmt_top_ring_node
   );
 
   // main-domain status seen from the ring
+  logic        running_level;
   logic        ring_running;
   logic        ring_underrun;
   logic        ring_framing;
+
+  // running is an OR of two scheduler registers, so it is registered ahead of
+  // the synchronizer to avoid passing a glitch into the ring domain.
+  always_ff @(posedge main_clk) begin
+    if (!main_rst_sync_n) begin
+      running_level <= 1'b0;
+    end else begin
+      running_level <= running;
+    end
+  end
 
   dmt_sync #(
     .WIDTH  (3),
@@ -98,7 +109,7 @@ module dmt_top_ring_node
   ) u_status_sync (
     .clk        (ring_clock),
     .rst_sync_n (ring_rst_sync_n),
-    .d          ({framing_error, underrun, running}),
+    .d          ({framing_error, underrun, running_level}),
     .q          ({ring_framing, ring_underrun, ring_running})
   );
 
