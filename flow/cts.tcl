@@ -27,7 +27,7 @@ puts "cts: [dict size $sram_clocks] SRAMs held off the tree"
 # Where a clock port feeds a gate rather than the tree, as the top's clock
 # muxes do, it drives a buffer of its own at the pin.
 if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
-    foreach name {clk ring_clk} {
+    foreach name {clk ring_clk scan_clk} {
         set port [[ord::get_db_block] findBTerm $name]
         set box [[lindex [$port getBPins] 0] getBBox]
         set location [list [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + 1.0}] \

@@ -32,10 +32,14 @@ dmt_tx_SETTINGS += PLACE_DENSITY=0.68 TAPCELL_DISTANCE=25 PLACE_SETUP_MARGIN=25
 # LVT the pins were clocked at about 380 ps and the top's registers at 640,
 # next to the block's 650 ps cap. The ring clock's tree is delayed to the main
 # tree's mean as in the engine, and each engine's ring_clk pin to its clk pin.
-# The clock ports meet the clock muxes through a buffer at the pin.
+# The clock ports meet the clock muxes through a buffer at the pin. Setup is
+# repaired to 10 ps: repaired to 0, one splitter path whose two registers sit
+# on gated branches 100 ps apart came out of routing 3.7 ps short. Hold is
+# repaired to 15 ps, since the sign-off's extraction read an engine output
+# into the overlap-add 0.3 ps short at FF after a repair to 10.
 dmt_tx_SETTINGS += CTS_VT=SL CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
     CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R CLOCK_DELAY_STEP=17 \
-    SETUP_MARGIN=0 HOLD_MARGIN=10
+    SETUP_MARGIN=10 HOLD_MARGIN=15
 
 # ROUTING
 dmt_tx_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 ROUTING_ADJUSTMENT=0.25
