@@ -89,7 +89,8 @@
       "+test=mismatch",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=test_mode_reset"
     ],
     "timescale": "1ns/1ps"
   },

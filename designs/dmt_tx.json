@@ -100,7 +100,8 @@
       "+test=coef_change",
       "+test=zero_subband",
       "+test=config_stopped",
-      "+test=reset_bs_valid"
+      "+test=reset_bs_valid",
+      "+test=test_mode_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,6 +55,7 @@ module dmt_engine_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   longint cycle = 0;
   real period_ns;
   string test;
@@ -108,7 +109,7 @@ module dmt_engine_tb;
     .ring_rst_n(ring_rst_n),
     .ring_in   (ring_in),
     .ring_out  (ring_out),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   ({SCAN_CHAINS{1'b0}}),
     .scan_out  (scan_out),
@@ -217,13 +218,16 @@ module dmt_engine_tb;
     return int'(lfsr[15:0] % 100);
   endfunction
 
-  // Ready follows the rule for the slot that the next beat goes to.
+  // Ready follows the rule for the slot that the next beat goes to. With test_mode the reset
+  // synchronizers are bypassed, so ready rises two edges earlier and exactly then.
   function automatic void check_ready();
     int occupant;
+    int hold;
     bit must_be_low;
     bit must_be_high;
-    must_be_low = (rst_n !== 1'b1) || (cycle <= rise_edge + 2);
-    must_be_high = !must_be_low && (cycle > rise_edge + 3);
+    hold = test_mode ? 1 : 2;
+    must_be_low = (rst_n !== 1'b1) || (cycle <= rise_edge + hold);
+    must_be_high = !must_be_low && (cycle > rise_edge + (test_mode ? 1 : 3));
     if (link_beat == 0) begin
       occupant = begun - 4;
       if (occupant >= 0) begin
@@ -560,8 +564,20 @@ module dmt_engine_tb;
   // RESETS
   // rst_n falls at a fraction of the cycle, and the outputs are 0 from the next edge on.
   task automatic main_reset(input int low_cycles, input real offset);
+    assert_main_reset(offset);
+    repeat (low_cycles) @(posedge clk);
+    #(DRIVE);
+    release_main_reset();
+    @(posedge clk);
+  endtask
+
+  task automatic assert_main_reset(input real offset);
     @(posedge clk);
     #(offset * period_ns * 1ns);
+    drop_main_reset();
+  endtask
+
+  task automatic drop_main_reset();
     rst_n = 1'b0;
     if (trace) $display("TRACE %0d rst_n falls", cycle);
     checking = 1'b0;
@@ -579,12 +595,13 @@ module dmt_engine_tb;
     tail_expected = '0;
     tail_known = 1'b1;
     tail_edge = -1;
-    repeat (low_cycles) @(posedge clk);
-    #(DRIVE);
+  endtask
+
+  // The edge counted is the last one that saw rst_n low, whenever it rises.
+  task automatic release_main_reset();
     rst_n = 1'b1;
     if (trace) $display("TRACE %0d rst_n rises", cycle);
     rise_edge = cycle;
-    @(posedge clk);
   endtask
 
   function automatic int cycles_of(input realtime span);
@@ -1269,6 +1286,149 @@ module dmt_engine_tb;
     if (symbols_out != 12) fail($sformatf("%0d symbols came out, 12 expected", symbols_out));
   endtask
 
+  // TEST MODE RESETS
+  // test_mode bypasses every reset synchronizer, so each domain leaves reset at the first edge
+  // after its pin rises instead of two edges later. The run goes through the same resets in
+  // the functional mode first, where the synchronizers must still hold.
+  task automatic test_test_mode_reset();
+    configure(T_TYP, C_A, 1'b0);
+    use_payloads(P_TYP, 12);
+    frames(F_START, 2);
+    reset_edges("functional mode");
+    change_mode(1'b1);
+    reset_edges("test mode");
+    expect_status(16'h0000, "STATUS at the end");
+  endtask
+
+  // Both resets are held while the mode changes.
+  task automatic change_mode(input bit mode);
+    host.drain();
+    fork
+      begin
+        assert_main_reset(0.5);
+        repeat (cycles_of(40ns)) @(posedge clk);
+        #(DRIVE);
+        release_main_reset();
+        expect_ready_rise("after the mode change");
+      end
+      begin
+        wait (rst_n === 1'b0);
+        @(posedge ring_clk);
+        #(DRIVE);
+        ring_rst_n = 1'b0;
+        host.discard();
+        test_mode = mode;
+        repeat (2) @(posedge ring_clk);
+        #(DRIVE);
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (trace) $display("TRACE %0d test_mode %b", cycle, test_mode);
+  endtask
+
+  task automatic reset_edges(input string what);
+    int frame_number;
+    logic [3:0] op;
+    logic [3:0] field;
+    logic [15:0] data;
+    bit came_back;
+
+    // rst_n with a symbol in flight, then a pulse while the link refills the store. lnk_ready
+    // falls as rst_n falls and rises after the synchronizer's edges.
+    frame(F_START, 1'b0);
+    repeat (FRAME) @(posedge clk);
+    assert_main_reset(0.3);
+    repeat (cycles_of(15ns)) @(posedge clk);
+    #(DRIVE);
+    release_main_reset();
+    expect_ready_rise({what, ", after rst_n"});
+    repeat (3) @(posedge clk);
+    #(DRIVE);
+    if (lnk_ready !== 1'b1) fail({what, ": lnk_ready low with the store empty"});
+    #(0.4 * period_ns * 1ns - DRIVE);
+    fork
+      drop_main_reset();
+      begin
+        #1ps;
+        if (lnk_ready !== 1'b0) fail({what, ": lnk_ready still high after rst_n fell"});
+      end
+    join
+    repeat (4) @(posedge clk);
+    #(DRIVE);
+    release_main_reset();
+    expect_ready_rise({what, ", after a short rst_n"});
+
+    // A TAB_CMD read whose data is taken at the first ring edge after rst_n rises sees the
+    // ring domain's copy of rst_n, which reads busy only without test_mode.
+    host.drain();
+    assert_main_reset(0.6);
+    @(posedge ring_clk);
+    #(DRIVE);
+    host.post(4'd2, 4'd0, TAB_CMD, 16'h0000, frame_number);
+    repeat (3) @(posedge ring_clk);
+    #(DRIVE);
+    release_main_reset();
+    fork
+      expect_ready_rise({what, ", after rst_n between ring edges"});
+      host.collect(frame_number, op, field, data, came_back);
+    join
+    if (data[0] !== !test_mode)
+      fail($sformatf("%s: TAB_CMD read busy %b at the first ring edge after rst_n", what,
+                     data[0]));
+
+    // ring_out goes idle as ring_rst_n falls in the middle of a frame, and a frame whose
+    // first byte reaches the node at the first ring edge after the release is taken only
+    // with test_mode.
+    host.post(4'd2, 4'd0, INFO, 16'h0000, frame_number);
+    for (int edges = 0; edges < 8 && ring_out[8] !== 1'b1; edges++) begin
+      @(posedge ring_clk);
+      #(DRIVE);
+    end
+    if (ring_out[8] !== 1'b1) fail({what, ": no frame at ring_out"});
+    #1ns;
+    ring_rst_n = 1'b0;
+    #1ps;
+    if (ring_out !== 9'h000) fail({what, ": ring_out not idle as ring_rst_n fell"});
+    host.discard();
+    repeat (2) @(posedge ring_clk);
+    #(DRIVE);
+    host.post(4'd1, 4'd0, TAB_ADDR, 16'h005a, frame_number);
+    @(posedge ring_clk);
+    #(DRIVE);
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    if (test_mode && !host.returned[frame_number])
+      fail({what, ": a frame at the first ring edge after ring_rst_n was lost"});
+    if (!test_mode && host.returned[frame_number])
+      fail({what, ": a frame at the first ring edge after ring_rst_n came back"});
+    host.discard();
+    expect_read(TAB_ADDR, test_mode ? 16'h005a : 16'h0000, {what, ": TAB_ADDR after ring_rst_n"});
+
+    // both crossings work again, and symbols come out on the pass-through
+    check_entry(5, table_mem[T_TYP * 128 + 5], {what, ": table read after the resets"});
+    frames(F_START, 2);
+    flush_output();
+  endtask
+
+  // Edges from the release of rst_n until lnk_ready is high: the ready flop's own edge, after
+  // two synchronizer edges without test_mode. Called as rst_n rises. A link that stays shut
+  // ends the run, since no symbol can follow.
+  task automatic expect_ready_rise(input string what);
+    int expected;
+    expected = test_mode ? 1 : 3;
+    while (lnk_ready !== 1'b1 && cycle <= rise_edge + 8) begin
+      @(posedge clk);
+      #(DRIVE);
+    end
+    if (lnk_ready !== 1'b1) begin
+      fail($sformatf("%s: lnk_ready still low %0d edges after rst_n rose", what,
+                     cycle - rise_edge));
+      finish();
+    end else if (cycle - rise_edge != expected)
+      fail($sformatf("%s: lnk_ready rose %0d edges after rst_n, %0d expected with test_mode %b",
+                     what, cycle - rise_edge, expected, test_mode));
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "typical";
@@ -1285,6 +1445,7 @@ module dmt_engine_tb;
       "reset_main": test_reset_main();
       "reset_ring": test_reset_ring();
       "backpressure": test_backpressure();
+      "test_mode_reset": test_test_mode_reset();
       default: fail({"unknown test ", test});
     endcase
     repeat (20) @(posedge clk);

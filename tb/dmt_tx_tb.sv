@@ -78,6 +78,9 @@ module dmt_tx_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_clk = 1'b0;
+  bit scan_clock_on = 1'b0;     // scan_clk follows clk
   longint cycle = 0;
   real period_ns;
   string test;
@@ -92,9 +95,11 @@ module dmt_tx_tb;
     forever begin
       #(low);
       clk = 1'b1;
+      scan_clk = scan_clock_on;
       cycle = cycle + 1;
       #(high);
       clk = 1'b0;
+      scan_clk = 1'b0;
     end
   end
 
@@ -126,10 +131,10 @@ module dmt_tx_tb;
     .rst_n     (rst_n),
     .ring_clk  (ring_clk),
     .ring_rst_n(ring_rst_n),
-    .scan_clk  (1'b0),
+    .scan_clk  (scan_clk),
     .ring_in   (ring_in),
     .ring_out  (ring_out),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (23'd0),
     .scan_out  (scan_out),
@@ -143,8 +148,13 @@ module dmt_tx_tb;
     .dac_valid (dac_valid)
   );
 
+  // The host runs on the clock that the top's mux puts on the ring tree.
+  logic host_clk;
+
+  assign host_clk = test_mode ? scan_clk : ring_clk;
+
   dmt_ring_host #(.NODES(9)) host (
-    .ring_clk(ring_clk),
+    .ring_clk(host_clk),
     .ring_in (ring_in),
     .ring_out(ring_out)
   );
@@ -827,6 +837,13 @@ module dmt_tx_tb;
 
   // RESETS
   task automatic main_reset(input int low_cycles, input real offset);
+    assert_main_reset(offset);
+    repeat (low_cycles) @(posedge clk);
+    #(DRIVE);
+    release_main_reset();
+  endtask
+
+  task automatic assert_main_reset(input real offset);
     @(posedge clk);
     #(offset * period_ns * 1ns);
     rst_n = 1'b0;
@@ -836,8 +853,10 @@ module dmt_tx_tb;
     @(posedge clk);
     #(DRIVE);
     checking = 1'b1;
-    repeat (low_cycles) @(posedge clk);
-    #(DRIVE);
+  endtask
+
+  // The edge counted is the last one that saw rst_n low, whenever it rises.
+  task automatic release_main_reset();
     rst_n = 1'b1;
     rise_edge = cycle;
     if (trace) $display("TRACE %0d rst_n rises", cycle);
@@ -879,11 +898,15 @@ module dmt_tx_tb;
   // COMMON SET-UP
   // Tables, coefficients and words per symbol while stopped; the encoder fills the buffers.
   task automatic configure(input int s, input int set);
+    load_tables(STREAM_TABLE_LO[s], STREAM_TABLE_HI[s]);
+    if (trace) $display("TRACE %0d tables loaded", cycle);
+    configure_registers(s, set);
+  endtask
+
+  task automatic configure_registers(input int s, input int set);
     stream = s;
     subband_on[0] = STREAM_WPS_LO[s] != 0;
     subband_on[1] = STREAM_WPS_HI[s] != 0;
-    load_tables(STREAM_TABLE_LO[s], STREAM_TABLE_HI[s]);
-    if (trace) $display("TRACE %0d tables loaded", cycle);
     write_coefs(set);
     apply();
     cur_set = set;
@@ -1436,6 +1459,118 @@ module dmt_tx_tb;
     expect_status(16'h0000, "STATUS at the end");
   endtask
 
+  // TEST MODE RESETS
+  // test_mode puts scan_clk on both trees and bypasses every reset synchronizer but bs_ready's,
+  // so each domain leaves reset at the first edge after its pin rises instead of two edges
+  // later. The run goes through the same resets in the functional mode first, where the
+  // synchronizers must still hold, and then runs the lane in test mode.
+  task automatic test_test_mode_reset();
+    int counted;
+    scan_clock_on = 1'b1;
+
+    // The tables are loaded first, because their loading relies on a ring clock slower than
+    // the main one. Both resets keep them.
+    load_tables(T_TOP_LO, T_TOP_HI);
+    reset_edges("functional mode");
+    change_mode(1'b1);
+    reset_edges("test mode");
+
+    // every node and engine, the scheduler and the DAC lanes work after the bypassed release
+    check_tables(T_TOP_LO, T_TOP_HI, 77, "test mode");
+    configure_registers(S_TYP, C_A);
+    start_lane();
+    rounds(8);
+    if (real_out < 8) fail($sformatf("test mode: %0d symbols came out in 8 rounds", real_out));
+    stop_lane();
+    check_clips("in test mode");
+    start_lane();
+    rounds(2);
+
+    // rst_n in mid-traffic, and the lane again from the first cycle after it
+    main_reset(cycles_of(20ns), 0.4);
+    restart_after_reset();
+    counted = real_out;
+    rounds(8);
+    if (real_out - counted < 8)
+      fail($sformatf("test mode: %0d symbols came out in 8 rounds after rst_n", real_out - counted));
+    stop_lane();
+    expect_status(16'h0000, "STATUS at the end");
+  endtask
+
+  // Both resets are held while the mode and the ring tree's clock change.
+  task automatic change_mode(input bit mode);
+    host.drain();
+    assert_main_reset(0.5);
+    @(posedge host_clk);
+    #(DRIVE);
+    ring_rst_n = 1'b0;
+    host.discard();
+    test_mode = mode;
+    repeat (4) @(posedge host_clk);
+    #(DRIVE);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge host_clk);
+    @(posedge clk);
+    #(DRIVE);
+    release_main_reset();
+    if (trace) $display("TRACE %0d test_mode %b", cycle, test_mode);
+  endtask
+
+  task automatic reset_edges(input string what);
+    int frame_number;
+    logic [3:0] op;
+    logic [3:0] field;
+    logic [15:0] data;
+    bit came_back;
+
+    // A CONTROL read whose data is taken at the first ring edge after rst_n rises sees the
+    // ring domain's copy of rst_n, which holds command busy only without test_mode.
+    host.drain();
+    assert_main_reset(0.6);
+    repeat (4) @(posedge host_clk);
+    #(DRIVE);
+    host.post(4'd2, 4'd0, CONTROL, 16'h0000, frame_number);
+    repeat (3) @(posedge host_clk);
+    #(DRIVE);
+    release_main_reset();
+    host.collect(frame_number, op, field, data, came_back);
+    if (data[2] !== !test_mode)
+      fail($sformatf("%s: CONTROL read command busy %b at the first ring edge after rst_n", what,
+                     data[2]));
+    wait_command_idle();
+
+    // ring_out goes idle as ring_rst_n falls in the middle of a frame, and a read of hi3 whose
+    // first byte reaches the top's node at the first ring edge after the release passes every
+    // node only with test_mode
+    host.post(4'd2, 4'(HI3), ENGINE_INFO, 16'h0000, frame_number);
+    for (int edges = 0; edges < 20 && ring_out[8] !== 1'b1; edges++) begin
+      @(posedge host_clk);
+      #(DRIVE);
+    end
+    if (ring_out[8] !== 1'b1) fail({what, ": no frame at ring_out"});
+    #(DRIVE);
+    ring_rst_n = 1'b0;
+    #1ps;
+    if (ring_out !== 9'h000) fail({what, ": ring_out not idle as ring_rst_n fell"});
+    host.discard();
+    repeat (2) @(posedge host_clk);
+    #(DRIVE);
+    host.post(4'd2, 4'(HI3), ENGINE_INFO, 16'h0000, frame_number);
+    @(posedge host_clk);
+    #(DRIVE);
+    ring_rst_n = 1'b1;
+    repeat (16) @(posedge host_clk);
+    if (test_mode && !host.returned[frame_number])
+      fail({what, ": a frame at the first ring edge after ring_rst_n was lost"});
+    if (!test_mode && host.returned[frame_number])
+      fail({what, ": a frame at the first ring edge after ring_rst_n came back"});
+    if (host.returned[frame_number] && host.back_data[frame_number] !== 16'(TAPS))
+      fail($sformatf("%s: hi3 INFO read %h at the first ring edge after ring_rst_n", what,
+                     host.back_data[frame_number]));
+    host.discard();
+    host.expect_read(HI3, ENGINE_INFO, 16'hffff, 16'(TAPS), {what, ": hi3 INFO after ring_rst_n"});
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1453,6 +1588,7 @@ module dmt_tx_tb;
       "zero_subband": test_zero_subband();
       "config_stopped": test_config_stopped();
       "reset_bs_valid": test_reset_bs_valid();
+      "test_mode_reset": test_test_mode_reset();
       default: fail({"unknown test ", test});
     endcase
     if (table_redos != 0) $display("NOTE %0d table batches written again", table_redos);
