@@ -101,9 +101,81 @@ stage was not reached.
      - \-
      - \-
      - 4,955
+   * - `top-route`_
+     - dmt_tx (first routed, SLVT tree)
+     - GDS, sign-off without drc
+     - 54,396 instances
+     - +49.2
+     - 0
+     - +1.1
+     - 0 (gcell edges above the adjusted capacity, all with free tracks)
+     - 0
+     - 4,939
+   * - `top-route`_
+     - dmt_engine (rebuilt: setup margin 10 ps, wider SRAM straps)
+     - GDS
+     - 78,620 instances
+     - +25.7
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 12,019
+   * - `top-route`_
+     - dmt_tx (rebuilt: SLVT tree, port buffers, ring pin delays)
+     - GDS
+     - 50,724 instances
+     - +33.4
+     - 0
+     - +1.9
+     - \-
+     - 0
+     - 4,939
+   * - `top-route`_
+     - dmt_tx (rebuilt: running level registered)
+     - GDS
+     - 49,233 instances
+     - -3.7
+     - -3.7
+     - +5.9
+     - \-
+     - 0
+     - 4,952
+   * - `top-route`_
+     - dmt_tx (rebuilt: scan_clk buffer, setup margin 10, hold margin 15)
+     - GDS
+     - 57,611 instances
+     - +2.0
+     - 0
+     - +11.0
+     - \-
+     - 0
+     - 4,952
+   * - `signoff-runs`_
+     - dmt_engine (whole sign-off, SIGNOFF PASS)
+     - sign-off
+     - 71,483 (synthesized)
+     - +27.1
+     - 0
+     - +6.0
+     - \-
+     - 0
+     - 13,138
+   * - `signoff-runs`_
+     - dmt_tx (whole sign-off)
+     - sign-off
+     - 24,996 (synthesized)
+     - +7.9
+     - 0
+     - -0.3
+     - \-
+     - 0
+     - 8,561
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
 .. _engine-route: engine-route.rst
 .. _engine-signoff: engine-signoff.rst
+.. _top-route: top-route.rst
+.. _signoff-runs: signoff-runs.rst

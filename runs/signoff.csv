@@ -12,3 +12,20 @@ dmt_engine,setup_slack_ns,0.027111
 dmt_engine,synth_cells,71483
 dmt_engine,timed_endpoints,71819
 dmt_engine,wire_length_um,432941
+dmt_tx,bench_raw_gbps,225
+dmt_tx,bench_steady_end_ns,8719.1
+dmt_tx,bench_steady_start_ns,8079.7
+dmt_tx,bench_symbol_cycles,9
+dmt_tx,cell_area_um2,8561.16
+dmt_tx,core_area_um2,225610
+dmt_tx,die_area_um2,229967
+dmt_tx,excepted_endpoints,182
+dmt_tx,exceptions,18
+dmt_tx,hold_slack_ns,-0.000291
+dmt_tx,max_delays_ns,6.0814
+dmt_tx,period_ns,0.7407
+dmt_tx,power_mw,484.122
+dmt_tx,setup_slack_ns,0.007925
+dmt_tx,synth_cells,24988
+dmt_tx,timed_endpoints,51325
+dmt_tx,wire_length_um,764000
