@@ -160,7 +160,7 @@ stage was not reached.
      - +6.0
      - \-
      - 0
-     - 13,138
+     - 12,019
    * - `signoff-runs`_
      - dmt_tx (whole sign-off)
      - sign-off
@@ -170,7 +170,7 @@ stage was not reached.
      - -0.3
      - \-
      - 0
-     - 8,561
+     - 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
