@@ -28,17 +28,22 @@ u_reorder_bank1.u_regfile) and 0.348% on VSS, within the engine's 0.5%. Setup at
 
 Mutants caught 28 of 30 and 17 of 20. Two survivors are new since the reset synchronizer's
 bypass became a cell: test_mode stuck at 0 at the bypass (top run) and ``~test_mode`` stuck at
-0 behind it (engine run). No bench run drives test_mode to 1, so a run that does is being added.
-The other survivors are those of earlier runs.
+0 behind it (engine run). No bench run drove test_mode to 1, so both benches got a
+test_mode_reset run. The other survivors are those of earlier runs.
 
 Notes from the run: DRC ran the deck on 52 of the die's 256 windows, with 73,401 markers in 10
 rules that stock blocks also break (not judged); LVS traced metal and vias to the cells' pins
 with the SRAMs as black boxes; 1,228 of 53,666 compare points in the rtl check rest on 20,000
 random cycles; power and IR use the 2 mW estimate for each SRAM.
 
-The engine's bench gained its test_mode_reset run after this whole run. That run passed in a
-bench-only sign-off run (14 of 14 items); gatesim and mutants have not been run with it at the
-engine level.
+The engine's bench gained its test_mode_reset run after this whole run. With it,
+``signoff run signoff/dmt_engine.toml --only bench,gatesim,mutants`` passed bench (14 of 14),
+gatesim (20 of 20) and mutants, with the same survivors as above. The survivor with
+``~test_mode`` stuck at 0 leaves ``rst_sync_n = bypass | stage[1]`` in test mode. Since the
+stage flops are cleared asynchronously by the same pin, stage[1] is 0 whenever the pin is low
+and rises only after the bypass has, so that mutant behaves exactly as the design does and no
+bench can catch it. The top's own survivor, test_mode stuck at 0 at the bypass cell, fails the
+new top run.
 
 Top
 ---
