@@ -17,6 +17,10 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def shape_count(cell):
+    return sum(cell.shapes(layer).size() for layer in cell.layout().layer_indexes())
+
+
 def main():
     arguments = parse_arguments()
 
@@ -28,6 +32,10 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = arguments.lef
     options.lefdef_config.read_lef_with_def = False
+    # Via cells carry the design's name as well. The grid generator names a
+    # via by its layers and cuts alone, so a macro's GDS can hold one of the
+    # same name with other pads, which reading it would add to every copy here.
+    options.lefdef_config.via_cellname_prefix = f"VIA_{arguments.top}_"
     layout = db.Layout()
     layout.read(arguments.def_file, options)
     top = layout.cell(arguments.top)
@@ -38,13 +46,19 @@ def main():
     # The cells come in from the DEF as LEF abstracts; they are emptied and
     # filled again from the kit's GDS. Vias that the DEF made stay.
     masters = set()
+    vias = {}
     for index in top.each_child_cell():
         cell = layout.cell(index)
-        if not cell.name.startswith("VIA_"):
+        if cell.name.startswith("VIA_"):
+            vias[cell.name] = shape_count(cell)
+        else:
             cell.clear()
             masters.add(cell.name)
     for path in arguments.gds:
         layout.read(path)
+        for name, count in vias.items():
+            if shape_count(layout.cell(name)) != count:
+                sys.exit(f"gds_merge: {path} has a cell {name}, which would add to the DEF's via")
 
     # The libraries' unused cells are left behind.
     merged = db.Layout()

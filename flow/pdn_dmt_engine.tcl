@@ -22,6 +22,7 @@ set core [[ord::get_db_block] getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
 set middle [expr {($core_x0 + $core_x1) / 2}]
+set west_x0 $core_x1
 set west_x1 $core_x0
 set east_x0 $core_x1
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,6 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set box [$inst getBBox]
     if {[microns [$box xMax]] < $middle} {
+        set west_x0 [expr {min($west_x0, [microns [$box xMin]])}]
         set west_x1 [expr {max($west_x1, [microns [$box xMax]])}]
     } else {
         set east_x0 [expr {min($east_x0, [microns [$box xMin]])}]
@@ -38,10 +40,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set reach [expr {$::env(MACRO_PLACE_HALO) + 2.88}]
 set west_x1 [expr {$west_x1 + $reach}]
 set east_x0 [expr {$east_x0 - $reach}]
+
+# Where a strap covers only the end of an SRAM pin, the via's M4 pad
+# takes the pin's 96 nm height over less than 481 nm, which the deck
+# forbids (M4.W.3). At the RAMs' east end such a pad also stops 24 nm
+# short of the signal pins the router lands on (M4.S.2). The west straps
+# therefore have 0.148 um gaps and start 0.414 um into the column, so
+# that every pin end of both macros lies in a gap or under most of a
+# strap.
+set west_pitch 1.496
+set west_offset [expr {$west_x0 - $core_x0 + 0.414}]
+set pairs [expr {int(ceil(($west_x1 - $core_x0 - $west_offset) / $west_pitch))}]
+add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.148 -pitch $west_pitch \
+    -offset $west_offset -number_of_straps $pairs
+
 set dense 1.44
-set pairs [expr {int(($west_x1 - $core_x0) / $dense)}]
-add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.12 -pitch $dense \
-    -offset 0.1 -number_of_straps $pairs
 set pairs [expr {int(($core_x1 - $east_x0) / $dense)}]
 add_pdn_stripe -grid core -layer M5 -width 0.6 -spacing 0.12 -pitch $dense \
     -offset [expr {$core_x1 - $core_x0 - $pairs * $dense + 0.1}] -number_of_straps $pairs

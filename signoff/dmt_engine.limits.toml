@@ -33,3 +33,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# OUTLINE AT 62% STARTING UTILIZATION
+[[goal]]
+figure = "die_area_um2"
+max = 22797.0

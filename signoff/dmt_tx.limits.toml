@@ -69,3 +69,8 @@ max = 9.0
 [[goal]]
 figure = "bench_raw_gbps"
 min = 225.0
+
+# OUTLINE AT 62% STARTING UTILIZATION
+[[goal]]
+figure = "die_area_um2"
+max = 229968.0

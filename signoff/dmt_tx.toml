@@ -1,4 +1,4 @@
-include = "signoff/dmt_tx.limits.toml"
+include = ["signoff/dmt_tx.limits.toml", "signoff/dmt_tx.feed.toml"]
 design = "designs/dmt_tx.json"
 
 [files]
