@@ -42,6 +42,92 @@ if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
 set tree_cells [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_$::env(CTS_VT)] {get_name $cell}]]
 clock_tree_synthesis -buf_list $tree_cells -max_skew $::env(CTS_MAX_SKEW)
 
+# The tree builder balances a clock gate's branch against the free tree only
+# coarsely. With CLOCK_GATE_BALANCE set, a gate whose registers are clocked
+# earlier than the free registers of its clock, by more than half a delay
+# step, is fed through delay cells at its clock pin. A branch that comes
+# late is left to the hold repair.
+proc register_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean_arrival {pins} {
+    set times [lmap pin $pins {expr {[set time [register_arrival $pin]] eq "" ? [continue] : $time}}]
+    if {![llength $times]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# The clock gate that a register's clock pin hangs behind, or "".
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+if {[info exists ::env(CLOCK_GATE_BALANCE)]} {
+    estimate_parasitics -placement
+    set gates {}
+    set free {}
+    foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set gate [clock_gate_of $iterm]
+        if {$gate eq ""} {
+            lappend free $pin
+        } else {
+            dict lappend gates $gate $pin
+        }
+    }
+    set target [mean_arrival $free]
+    set delays 0
+    dict for {gate pins} $gates {
+        set arrival [mean_arrival $pins]
+        if {$arrival eq ""} {
+            continue
+        }
+        set count [expr {round(($target - $arrival) / $::env(CLOCK_DELAY_STEP))}]
+        set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+        set box [$gate getBBox]
+        set location [list [microns [$box xMin]] [microns [$box yMin]]]
+        for {set step 0} {$step < $count} {incr step} {
+            set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $clock_pin \
+                -buffer_name gate_clock_delay -net_name gate_clock_delay -location $location]
+            set_dont_touch $buffer
+            incr delays
+        }
+    }
+    estimate_parasitics -placement
+    set times [lmap pins [dict values $gates] {expr {[set time [mean_arrival $pins]] eq "" ? [continue] : $time}}]
+    puts [format "cts: %d clock gates, %d delay cells; gated branches at %.1f to %.1f ps, free registers at %.1f ps" \
+        [dict size $gates] $delays [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_arrival $free]]
+}
+
 # Each SRAM clock pin gets a driver of its own, fed from the net that feeds
 # the leaf buffer nearest to it, so that the SRAM is clocked at the time of
 # the registers around it. The pin loads a leaf as much as forty registers
@@ -133,34 +219,33 @@ puts [format "cts: ring clock delayed by %d cells to %.1f ps, against %.1f ps of
 
 # ENGINE RING CLOCKS
 # An engine balances its two trees inside, and in the shift mode scan_clk
-# drives both from the top. Each engine's ring_clk pin is delayed to the
-# arrival at its clk pin, or the engine's ring-to-main paths miss hold in the
-# shift mode by as much as the top's trees differ at the far engines.
-proc shift_arrival {pin} {
-    set_mode shift
-    with_output_to_variable text [list report_arrival -scene shift_slow -digits 3 $pin]
-    set_mode func
-    if {![regexp {\(scan_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-        error "cts: no shift clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
+# drives both from the top. Each engine's ring_clk pin is delayed until it is
+# no more than half a step ahead of its clk pin at the slow corner, where the
+# derate spreads the two pins' arrivals most, and the pin skew is then checked
+# at both corners. Routing moves the pins up to 17 ps apart either way from
+# this estimate. Balanced on the mean of both corners, the pins ended up 20 ps
+# apart at SS.
+source $::env(FLOW_DIR)/engine_clock_pins.tcl
 
 foreach engine [get_cells -filter "ref_name == dmt_engine"] {
     set name [get_full_name $engine]
-    set clock_pin [get_pins $name/clk]
     set ring_pin [get_pins $name/ring_clk]
     set box [[sta::sta_to_db_pin $ring_pin] getBBox]
     set location [list [expr {[microns [$box xMin]] - 2.0}] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set delays 0
-    while {[set ring [shift_arrival $ring_pin]] < [set main [shift_arrival $clock_pin]] - $::env(CLOCK_DELAY_STEP) / 2} {
-        set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $ring_pin \
+    while {[set offset [ring_pin_offset $name shift_slow]] < -$::env(ENGINE_RING_DELAY_STEP) / 2} {
+        set buffer [insert_buffer -buffer_cell $::env(ENGINE_RING_DELAY_CELL) -load_pins $ring_pin \
             -buffer_name engine_ring_delay -net_name engine_ring_delay -location $location]
         set_dont_touch $buffer
         estimate_parasitics -placement
-        incr delays
+        if {[incr delays] > 10} {
+            error "cts: $name ring_clk pin still ahead of its clk pin after 10 delay cells"
+        }
     }
-    puts [format "cts: %s ring_clk pin delayed by %d cells to %.1f ps, against %.1f ps at its clk pin" $name $delays $ring $main]
+    puts [format "cts: %s ring_clk pin delayed by %d cells to %+.1f ps from its clk pin at SS" $name $delays $offset]
+}
+if {[llength [get_cells -filter "ref_name == dmt_engine"]]} {
+    check_engine_pin_skew cts
 }
 
 # PORT BUDGETS
@@ -172,6 +257,9 @@ set_wire_rc -clock -layer $::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 report_stage tree
 report_clock_insertion tree
+
+# SHIFT PIN SKEW
+read_pin_skew_range
 
 # REPAIR
 repair_design

@@ -10,6 +10,36 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# CLOCK GATES
+# With CLOCK_GATE_PLACEMENT set, each clock gate moves to the middle of the
+# registers it clocks, so that its branch of the tree starts at its bank and
+# stays short. Legalization follows with the other cells.
+if {[info exists ::env(CLOCK_GATE_PLACEMENT)]} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+        incr moved
+    }
+    puts "place: $moved clock gates moved to their registers"
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -84,6 +84,63 @@ proc is_first_stage {inst domains} {
     return 0
 }
 
+# The clock gate whose branch a register hangs on, or "" on the free tree.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# A band's flops, one clock gate's branch after another from west to east.
+# Within a branch the chain snakes through stripes of SCAN_STRIPE um from
+# south to north, so that neighbours on the chain share a leaf of the tree.
+proc gate_order {flops} {
+    set stripe [dbu $::env(SCAN_STRIPE)]
+    set bottom [lindex [lsort -integer -index 2 $flops] 0 2]
+    set branches {}
+    foreach flop $flops {
+        dict lappend branches [clock_gate [lindex $flop 0]] $flop
+    }
+    set middles {}
+    dict for {gate members} $branches {
+        set x [tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]]
+        lappend middles [list $gate [expr {$x / [llength $members]}]]
+    }
+    set order {}
+    foreach middle [lsort -real -index 1 $middles] {
+        set rows {}
+        foreach flop [dict get $branches [lindex $middle 0]] {
+            lassign $flop inst x y
+            dict lappend rows [expr {($y - $bottom) / $stripe}] [list $inst $x]
+        }
+        foreach row [lsort -integer [dict keys $rows]] {
+            set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+            foreach flop [lsort -integer $direction -index 1 [dict get $rows $row]] {
+                lappend order [lindex $flop 0]
+            }
+        }
+    }
+    return $order
+}
+
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -99,8 +156,9 @@ foreach inst [$block getInsts] {
 
 # CHAINS
 # Each clock's flops are cut into bands of equal count from south to north, one
-# band a chain, and each chain runs west to east through its band. The chain
-# list gives, for each scan port index, the clock port that drives its flops.
+# band a chain, and each chain runs west to east through its band, or with
+# SCAN_STRIPE set, through its clock gates' branches in turn. The chain list
+# gives, for each scan port index, the clock port that drives its flops.
 set chains {}
 switch $design {
     dmt_engine {
@@ -158,7 +216,11 @@ foreach clock [lsort -unique [dict values $chains]] {
     for {set band 0} {$band < $bands} {incr band} {
         set first [expr {$band * $count / $bands}]
         set last [expr {($band + 1) * $count / $bands - 1}]
-        set order [lmap flop [lsort -integer -index 1 [lrange $flops $first $last]] {lindex $flop 0}]
+        if {[info exists ::env(SCAN_STRIPE)]} {
+            set order [gate_order [lrange $flops $first $last]]
+        } else {
+            set order [lmap flop [lsort -integer -index 1 [lrange $flops $first $last]] {lindex $flop 0}]
+        }
         if {[llength $order] > 1 && [is_first_stage [lindex $order end] $domains]} {
             set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
         }
