@@ -54,8 +54,46 @@ proc read_parasitics {} {
 read_parasitics
 
 # CONSTRAINTS
+# The top's port budgets count from the register nearest the mean clock
+# arrival. Flat, the engines' registers would move that mean, by about 15 ps
+# at the bit stream's inputs, so a flat session counts from the register
+# that the top's own session of the same mode and corner chose.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+set references $checks/references.$mode.$corner
+if {$view eq "top"} {
+    read_sdc $::env(SDC_FILE)
+    set file [open $references w]
+    foreach clock [all_clocks] {
+        set words [at_mean_arrival [get_name $clock]]
+        if {[set index [lsearch -exact $words -reference_pin]] >= 0} {
+            puts $file [list [get_name $clock] [get_full_name [lindex $words $index+1]]]
+        }
+    }
+    close $file
+} else {
+    if {![file exists $references]} {
+        error "flat_timing: $references is missing; the top's session of $mode at $corner runs first"
+    }
+    set file [open $references]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line clock pin
+        set ::flat_reference($clock) $pin
+    }
+    close $file
+    proc at_mean_arrival {clock} {
+        if {![info exists ::flat_reference($clock)]} {
+            error "flat_timing: the top's session chose no reference register for $clock"
+        }
+        list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]
+    }
+    set file [open $::env(SDC_FILE)]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^source .*/sdc\.tcl$} $text "" text]} {
+        error "flat_timing: $::env(SDC_FILE) sources no port budget helper"
+    }
+    uplevel #0 $text
+}
 set_propagated_clock [all_clocks]
 
 # The top's SDC leaves out what the engine's own constraints set inside it,

@@ -11,6 +11,10 @@ global_route -congestion_report_file $reports/grt.congestion.rpt
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
+# SHIFT PIN SKEW
+source $::env(FLOW_DIR)/engine_clock_pins.tcl
+read_pin_skew_range
+
 # REPAIR
 # Wires now follow their routes, and the changed nets are routed again after
 # the cells that repair moved are legalized.

@@ -3,6 +3,16 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# A corner's libraries. A level's own views come one file a corner where the
+# level gives them so, and its SRAMs' typical views serve every corner.
+proc corner_libraries {corner} {
+    set own $::env(ADDITIONAL_LIBS)
+    if {[info exists ::env(ADDITIONAL_${corner}_LIBS)] && $::env(ADDITIONAL_${corner}_LIBS) ne ""} {
+        set own $::env(ADDITIONAL_${corner}_LIBS)
+    }
+    concat $::env(${corner}_LIB_FILES) $own
+}
+
 # One corner a session up to placement, at the slow one. From the clock tree
 # on, the slow and fast corners share a session, so that each repair sees
 # setup and hold where they bind.
@@ -16,7 +26,7 @@ proc read_libraries {{corners SLOW}} {
         read_lef $lef
     }
     foreach corner $corners {
-        foreach lib [concat $::env(${corner}_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        foreach lib [corner_libraries $corner] {
             if {$several} {
                 read_liberty -corner [string tolower $corner] $lib
             } else {
@@ -41,7 +51,7 @@ proc read_modes {corners} {
     set_mode shift
     foreach corner $corners {
         define_scene shift_[string tolower $corner] -mode shift \
-            -liberty [concat $::env(${corner}_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+            -liberty [corner_libraries $corner]
     }
     read_mode_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -51,14 +61,27 @@ proc read_modes {corners} {
 # Both modes' SDC, read again once the tree is built. The flow leaves scan_en
 # free in the functional mode, so that shift paths get their hold repair with
 # the functional ones; the shift mode holds it high, as the sign-off does.
-proc read_mode_constraints {} {
+# Timing that is to be compared with the sign-off's reads them as they are.
+proc read_mode_constraints {{scan_free 1}} {
     read_sdc -mode func $::env(SDC_FILE)
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
     set_mode func
-    unset_case_analysis [get_ports scan_en]
+    if {$scan_free} {
+        unset_case_analysis [get_ports scan_en]
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         each_mode {set_propagated_clock [all_clocks]}
     }
+}
+
+# A stage's extraction by the sign-off's method, with the constraints as the
+# sign-off reads them. The SPEF comes ahead of the SDC, so that the port
+# budgets count from the extracted mean clock arrival, and after it once more,
+# since a load that the SDC sets after the wires would be timed wrongly.
+proc read_extracted {stage} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+    read_mode_constraints 0
+    read_spef $::env(RESULTS_DIR)/$stage.spef
 }
 
 # A script run in each mode, the functional one last, which stays current.
@@ -77,6 +100,15 @@ proc read_checkpoint {name {corners SLOW}} {
     } else {
         read_constraints
     }
+}
+
+# The router's report holds the violations left at the end of its route.
+proc route_and_count {report} {
+    detailed_route -output_drc $report -verbose 1
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
 }
 
 # A setting in microns, snapped down to a step.
