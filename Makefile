@@ -15,6 +15,8 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
+include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: all synth floorplan pdn place ci signoff clean FORCE
 all: place
@@ -28,16 +30,18 @@ build/.ready:
 # CONTENT SUMS
 # A stage's .sum holds a hash of its inputs' contents and settings, and is
 # rewritten only when that hash changes, so a stage reruns on a change of
-# content and never on a date alone.
+# content and never on a date alone. Each make writes its own temporary file,
+# since CI runs several side by side.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "changed: $@"; fi
 endef
 
 # The environment of a level's layout stages.
 level_env = DESIGN_NAME=$(1) FLOW_DIR=flow RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \
-    SDC_FILE=$($(1)_SDC) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" $($(1)_SETTINGS)
+    SDC_FILE=$($(1)_SDC) SHIFT_SDC_FILE=$($(1)_SHIFT_SDC) ADDITIONAL_LEFS="$($(1)_LEFS)" ADDITIONAL_LIBS="$($(1)_LIBS)" \
+    ADDITIONAL_FAST_LIBS="$($(1)_FAST_LIBS)" $($(1)_SETTINGS) $($(1)_TIMING_ECO_SETTINGS)
 
 settings = flow/asap7.mk flow/$(1).mk tools/tools.mk
 layout_scripts = flow/setup.tcl $(settings)
@@ -69,7 +73,19 @@ define run_stage
 	@mkdir -p build/$*/logs
 	@echo "$(1): $* (build/$*/logs/$(1).log)"
 	@env $(call level_env,$*) $(call layout,flow/$(1).tcl,build/$*/logs/$(1).log)
-	@grep -E "^(floorplan|scan_[a-z]+|pdn|place|cts|tree|grt|route|finish):" build/$*/logs/$(1).log || true
+	@grep -E "^(floorplan|scan_[a-z]+|pdn|place|cts|tree|grt|route|timing_eco|finish):" build/$*/logs/$(1).log || true
+endef
+
+# PARASITICS
+# $(call extract,STAGE): the stage's DEF extracted as the sign-off extracts
+# it, which the router's own extraction does not match.
+EXTRACTION_VERSION := $(shell openroad -version 2>/dev/null)
+
+define extract
+	@echo "extract: $* $(1) (build/$*/logs/$(1)_extract.log)"
+	@env $(call level_env,$*) EXTRACT_DEF=build/$*/$(1).def EXTRACT_SPEF=build/$*/$(1).spef \
+	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > build/$*/logs/$(1)_extract.log 2>&1 \
+	    || { tail -20 build/$*/logs/$(1)_extract.log; exit 1; }
 endef
 
 build/%/floorplan.odb: build/%/floorplan.sum
@@ -81,18 +97,21 @@ build/%/pdn.odb: build/%/pdn.sum
 build/%/place.odb: build/%/place.sum
 	$(call run_stage,place)
 
-# CLOCK TREE, ROUTING AND FILL
+# CLOCK TREE, ROUTING, TIMING ECO AND FILL
 build/%/cts.sum: FORCE build/%/place.odb
-	$(call content_sum,build/$*/place.sum flow/cts.tcl $($*_SHIFT_SDC) $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+	$(call content_sum,build/$*/place.sum flow/cts.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $($*_SHIFT_SDC) $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/grt.sum: FORCE build/%/cts.odb
-	$(call content_sum,build/$*/cts.sum flow/grt.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+	$(call content_sum,build/$*/cts.sum flow/grt.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/route.sum: FORCE build/%/grt.odb
 	$(call content_sum,build/$*/grt.sum flow/route.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
-build/%/finish.sum: FORCE build/%/route.odb
-	$(call content_sum,build/$*/route.sum flow/finish.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
+build/%/timing_eco.sum: FORCE build/%/route.odb
+	$(call content_sum,build/$*/route.sum flow/extract.tcl flow/timing_eco.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS) $($*_TIMING_ECO_SETTINGS))
+
+build/%/finish.sum: FORCE build/%/timing_eco.odb
+	$(call content_sum,build/$*/timing_eco.sum flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS))
 
 build/%/cts.odb: build/%/cts.sum
 	$(call run_stage,cts)
@@ -103,9 +122,19 @@ build/%/grt.odb: build/%/grt.sum
 build/%/route.odb: build/%/route.sum
 	$(call run_stage,route)
 
-# The final database, DEF, netlist and SPEF come from one session.
+# The routed database is timed on its sign-off extraction, and the misses
+# left at either corner are repaired and routed again ahead of fill. With no
+# miss the database goes on unchanged.
+build/%/timing_eco.odb: build/%/timing_eco.sum
+	$(call extract,route)
+	$(call run_stage,timing_eco)
+
+# The final database, DEF and netlist, then the SPEF of that DEF and the last
+# timing on it.
 build/%/final.odb: build/%/finish.sum
 	$(call run_stage,finish)
+	$(call extract,final)
+	$(call run_stage,finish_timing)
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
@@ -140,18 +169,28 @@ build/dmt_engine/views/dmt_engine.lef: build/dmt_engine/views/dmt_engine_slow.li
 views: $(addprefix build/dmt_engine/views/dmt_engine_,slow.lib typical.lib fast.lib)
 .PHONY: views
 
-# ENGINE FEED POINTS
+# FEED POINTS
 # The engine's IR drop is judged fed only where the top's M6 straps cross its
-# M5 pins. The points are committed with the engine's sign-off configuration;
-# this check writes them again from both layouts and fails when they differ.
-engine-feed: build/dmt_tx/place.odb build/dmt_engine/final.odb
+# M5 pins, and the top's where the chip's grid crosses its M9 straps. Both sets
+# are committed with the sign-off configurations; this check writes them again
+# from the layouts and fails when either differs.
+feed-points: build/dmt_tx/place.odb build/dmt_engine/final.odb
 	@mkdir -p build/checks
 	python3 scripts/engine_feed.py --top build/dmt_tx/place.def --block build/dmt_engine/final.def \
 	    --output build/checks/dmt_engine.feed.toml
-	@diff <(grep -v '^#' signoff/dmt_engine.feed.toml) <(grep -v '^#' build/checks/dmt_engine.feed.toml) \
-	    || { echo "engine-feed: signoff/dmt_engine.feed.toml is out of date"; exit 1; }
-	@echo "engine-feed: signoff/dmt_engine.feed.toml matches both layouts"
-.PHONY: engine-feed
+	python3 scripts/chip_feed.py --top build/dmt_tx/place.def --output build/checks/dmt_tx.feed.toml
+	@for level in dmt_engine dmt_tx; do \
+	    diff <(grep -v '^#' signoff/$$level.feed.toml) <(grep -v '^#' build/checks/$$level.feed.toml) > /dev/null \
+	        || { echo "feed-points: signoff/$$level.feed.toml is out of date"; exit 1; }; \
+	done
+	@echo "feed-points: signoff/dmt_engine.feed.toml and signoff/dmt_tx.feed.toml match the layouts"
+.PHONY: feed-points
+
+# HOLD BUFFERS
+# The top's hold buffers, counted by the endpoints that they serve.
+hold-buffers: build/dmt_tx/final.odb
+	python3 scripts/hold_buffers.py build/dmt_tx/final.v --top dmt_tx $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(dmt_tx_LEFS))
+.PHONY: hold-buffers
 
 # PICTURES, CHECKS AND EQUIVALENCE
 # These read the placed design, and rerun when its stage or their own script
@@ -191,13 +230,14 @@ build/%/equivalence.txt: build/%/equivalence.sum
 # TARGETS BY LEVEL AND STAGE
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place cts grt route,$(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval $(level)-timing-eco: build/$(level)/timing_eco.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-finish: build/$(level)/final.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/place.png))
 $(foreach level,$(LEVELS),$(eval $(level)-route-picture: build/$(level)/route.png))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/floorplan_check.txt))
 $(foreach level,$(LEVELS),$(eval $(level)-equivalence: build/$(level)/equivalence.txt))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place cts grt route finish gds picture route-picture check equivalence))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan pdn place cts grt route timing-eco finish gds picture route-picture check equivalence))
 
 synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
@@ -205,50 +245,91 @@ pdn: $(addsuffix -pdn,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
-# The model's tests, then lock, design, bench, coverage and mutants at both
-# levels, the flow at full size through detailed routing, fill and GDS at both
-# levels with the engine's views between them, the engine's IR feed points
-# against both layouts, the early constraint check on each placed DEF, the routed layouts' constraints, placement, macros, grid,
-# routing and slack, the floorplan and scan check, the project's own checks,
-# and the routed netlist of each level against the RTL. Each sign-off run has
-# its own output folder, since a run empties its folder; a miss that
-# signoff/pending lists leaves a run open, and any other fails it. The closing
-# line counts the commands of the recipe, each of which stops make on failure.
-CI_STEPS = 12
-CI_ROUTED = lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack
+# The model's tests; lock, design, bench, coverage and mutants at both levels;
+# the flow at full size through detailed routing, fill and GDS at both levels,
+# with the engine's views between them; the IR feed points of both levels;
+# the early constraint check on each placed DEF; the routed layouts' lock,
+# placement, macros, grid, routing, constraints and slack, split in two runs a
+# level; the floorplan and scan check, the project's own checks, and the routed
+# netlist of each level against the RTL. Steps that don't depend on each other
+# run side by side: the function checks beside the engine's layout, and the
+# engine's layout checks beside the top's layout. Each sign-off run has its own
+# output folder, since a run empties its folder; a miss that signoff/pending
+# lists leaves a run open, and any other fails it.
+CI_JOBS ?= 6
+CI_LAYOUT = lock,placement,macros,grid
+CI_TIMING = routing,sdc,constrained,exceptions,slack
+CI_STEPS = ci-model $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-early-$(level) \
+    ci-layout-$(level) ci-timing-$(level) ci-own-$(level)) ci-feed ci-checks
 
 ci: build/.ready
+	$(MAKE) -j$(CI_JOBS) --output-sync=target $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) steps passed"
+
+ci-model:
 	python3 -m pytest -q model
-	signoff run signoff/dmt_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dmt_engine
-	signoff run signoff/dmt_tx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dmt_tx
-	$(MAKE) dmt_engine-gds views dmt_tx-gds
-	$(MAKE) engine-feed
-	signoff run signoff/dmt_engine.toml --early build/dmt_engine/place.def
-	signoff run signoff/dmt_tx.toml --early build/dmt_tx/place.def
-	signoff run signoff/dmt_engine.toml --only $(CI_ROUTED) --out build/signoff/ci_routed_dmt_engine
-	signoff run signoff/dmt_tx.toml --only $(CI_ROUTED) --out build/signoff/ci_routed_dmt_tx
-	$(MAKE) dmt_engine-check dmt_tx-check
+
+ci-flow-dmt_engine: build/.ready
+	$(MAKE) dmt_engine-gds views
+
+ci-flow-dmt_tx: ci-flow-dmt_engine
+	$(MAKE) dmt_tx-gds
+
+# The steps of one level. Phony targets take no pattern rules, so each level
+# gets its own.
+define ci_level
+ci-function-$(1): build/.ready
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(1)
+
+ci-early-$(1): ci-flow-$(1)
+	signoff run signoff/$(1).toml --early build/$(1)/place.def
+
+ci-layout-$(1): ci-flow-$(1)
+	signoff run signoff/$(1).toml --only $(CI_LAYOUT) --out build/signoff/ci_layout_$(1)
+
+ci-timing-$(1): ci-flow-$(1)
+	signoff run signoff/$(1).toml --only $(CI_TIMING) --out build/signoff/ci_timing_$(1)
+
+ci-own-$(1): ci-flow-$(1)
+	$(MAKE) $(1)-check $(1)-equivalence
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+ci-feed: ci-flow-dmt_tx
+	$(MAKE) feed-points
+
+ci-checks: ci-flow-dmt_tx
 	$(MAKE) checks check-scan VT_STAGE=final
-	$(MAKE) dmt_engine-equivalence dmt_tx-equivalence
-	@echo "ci: $(CI_STEPS) passed, 0 failed"
+
+.PHONY: ci $(CI_STEPS)
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then one whole sign-off run at a time, the
-# engine first since the top's run reads its verdict, and the project's own
-# checks. Every step runs even when one before it fails, and the target fails
-# at the end if any did.
+# Every level from its RTL to GDS and the late change's ECO on the engine,
+# then one whole sign-off run at a time, the engine first since the top's run
+# reads its verdict, the ECO's engine and top after them, and the project's
+# own checks: flat timing with the signed-off engine and with the ECO's,
+# insertion and skew, IR at each SRAM, latency, SLVT, floorplan, scan shift,
+# four-state and equivalence. Every step runs even when one before it fails,
+# and the target fails at the end if any did.
+ECO_FLAT = FLAT_DIR=build/checks/flat_eco FLAT_ENGINE_NETLIST=build/dmt_engine_eco/final.v \
+    FLAT_ENGINE_SPEF=build/dmt_engine_eco/final.spef FLAT_ENGINE_VIEWS=build/dmt_engine_eco/views \
+    FLAT_TIMING_REPORT=build/checks/flat_timing_eco.rpt FLAT_CLOCK_REPORT=build/checks/clock_tree_eco.rpt
+
 SIGNOFF_STEPS = \
-    "$(MAKE) engine-feed" \
+    "$(MAKE) feed-points" \
     "signoff run signoff/dmt_engine.toml" \
     "signoff run signoff/dmt_tx.toml" \
+    "signoff run signoff/dmt_engine_eco.toml" \
+    "signoff run signoff/dmt_tx_eco.toml" \
     "$(MAKE) dmt_engine-check dmt_tx-check" \
     "$(MAKE) checks check-scan VT_STAGE=final" \
     "$(MAKE) flat-timing" \
+    "$(MAKE) flat-timing $(ECO_FLAT)" \
     "python3 scripts/sram_ir.py build/signoff/dmt_engine build/signoff/dmt_tx" \
-    "$(MAKE) dmt_engine-equivalence dmt_tx-equivalence"
+    "$(MAKE) dmt_engine-equivalence dmt_tx-equivalence dmt_engine-eco-equivalence"
 
 signoff: build/.ready
-	$(MAKE) dmt_engine-gds views dmt_tx-gds
+	$(MAKE) dmt_engine-gds views dmt_tx-gds dmt_engine-eco dmt_tx-eco-gds
 	@failed=0; steps=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    steps=$$((steps + 1)); \

@@ -36,5 +36,10 @@ dmt_engine_SETTINGS += CTS_VT=L CTS_MAX_SKEW=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_
 # Clock trunks run on M4 and M5, at about 20 ohm/um.
 dmt_engine_SETTINGS += MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLOCK_LAYER=M4 ROUTING_ADJUSTMENT=0.25
 
+# TIMING ECO
+# As at the top: endpoints within 2 ps of a miss are repaired after routing.
+dmt_engine_TIMING_ECO_SETTINGS = TIMING_ECO_SETUP_MARGIN=2 TIMING_ECO_HOLD_MARGIN=2 \
+    TIMING_ECO_DELAY_CELL=BUFx2_ASAP7_75t_R TIMING_ECO_DELAY_LIMIT=4
+
 # EQUIVALENCE
 dmt_engine_LAST_NETLIST = build/dmt_engine/final.v
