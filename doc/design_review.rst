@@ -275,3 +275,108 @@ that made each necessary.
      - The engine copies the staged set in the first cycle of the apply frame and carries
        the copy with the frame to the filter.
      - engine run apply (COEF writes right after each apply), top run coef_change
+
+Review of the top grid
+======================
+
+The top's grid was replaced to meet its IR share and the kit's DRC deck (see the
+specification's Top grid section). Before it was built, a reviewer with no part in it checked
+the new grid by reading the requirements, the specification, the grid script and the feed
+points, and by working cases with the kit's IR solver on the grid alone. The grid reviewed
+had M9 at 10.8 um a net and fed the check at close VDD and VSS rows on the engines' middle
+rows. The fixes below were made before the grid was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The check was fed in rows with VDD and VSS only 2.64 um apart, each ideal along the
+       whole die. No chip grid can give that: on Pad, with its 2.0 um spacing, such a row is
+       at most 0.64 um wide and can't carry a row of engines' 336 mA. With feeds a chip can
+       give, the same grid read 1.74% (16 um pads 50 um apart a rail), over the top's 1.5%,
+       and 2.18% at an SRAM with the engine's 3.1 mV added.
+     - serious
+     - VDD and VSS feed rows alternate 16.2 um apart, 32.4 um a net, each engine's middle
+       row halfway between two. M9 and M7 made twice as dense to carry the current from
+       the middle rows to the feed rows. The grid alone then read 0.80% and 0.81%.
+     - top sign-off ir, sram_ir (runs/top-grid.rst)
+   * - 2
+     - The M7 and M8 straps extended to the die's edge, so their ends became supply pins on
+       every edge, 2.7 um apart on M7 along the south edge where the DAC interface abuts.
+     - minor
+     - M7 and M8 stop at the core's edge. Only the M9 straps reach the die's edge.
+     - top sign-off routing and lvs
+   * - 3
+     - The specification's track counts and hand drops were off: the M7 straps with their
+       wide-metal spacing block 630, not 540, of the 2,356 tracks over an engine; an SRAM
+       column's V6 arrays carry 4.5 mA, not 3 mA; the narrow pins drop 1.3 mV, not 0.8.
+     - minor
+     - Figures corrected for the grid as built.
+     - specification, Top grid
+   * - 4
+     - The documents described the check's current path as if it were the chip's: the check
+       draws each engine's current from the middle row of its pins, while silicon draws it
+       at every M6 crossing. The channel straps that pdngen adds beside the engines were not
+       listed.
+     - minor
+     - The specification says what the check models and what the engine's own check covers,
+       and names the channel straps.
+     - specification, Top grid
+
+Review of the top's clock gates and chains
+==========================================
+
+The top's clock gates were moved to their banks and its chains stitched by gated branch (see
+the specification's Clocking and Scan sections) in a first build before a reviewer with no
+part in it checked the structure, by reading the scripts and the specification and by timing
+the routed top in sessions of its own. So this review came after the change was built, not
+before. Its findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The bit stream's port paths carried 2,075 hold buffers on the 256 word_data D pins,
+       about eight a bit, put in at the tree (shift mode at FF, where the D pin's hold
+       counts with scan_en high) and at global route (a capture clock estimated 90 ps late).
+       After routing, hold at FF had +54 to +75 ps to spare while 252 pins missed setup at
+       SS (WNS -32.8 ps). The gate move and the balance step did not cause it.
+     - serious
+     - The timing ECO after routing takes hold cells off any path that misses setup, one
+       at a time, while its hold keeps the margin and one cell's delay at every corner.
+     - top timing ECO stage; top sign-off slack; flat timing
+   * - 2
+     - The hold-buffer run record gave +39.3 ps of setup at finish, from a build before the
+       new grid; the build reviewed read -35.5 ps.
+     - moderate
+     - The record says which build it describes; the figures of the build that was signed
+       off are in the sign-off record.
+     - runs, sign-off record
+   * - 3
+     - The scan stitcher's guard against ending a chain on a synchronizer's first stage
+       never fires: it needs D driven straight from a register of the other clock, and the
+       synchronizers' synchronous reset puts a gate in front of every first stage. No chain
+       ends on one in this build, and chain 22 feeds u_status_sync's stage 0 output into
+       the next flop's SI, which loads a node that may be metastable.
+     - minor
+     - None yet. The guard should find first stages by the synchronizer's instance.
+     - open, listed as a weakness
+   * - 4
+     - The chain's snake direction follows the stripe number, so where empty stripes are
+       skipped two stripes run the same way and the chain jumps back: 33 such returns,
+       7.0 mm of the 46.0 mm of flop-to-flop distance.
+     - minor
+     - None yet. The direction should alternate over non-empty stripes.
+     - open, listed as a weakness

@@ -107,17 +107,32 @@ Clocks and resets
 * rst_n and ring_rst_n are independent and may be asserted at any time. Registers reset
   synchronously, so the clock of each domain must run while its reset is asserted and for
   at least three cycles after it rises.
+* In shift mode scan_clk reaches every engine at both its clk and ring_clk pins. The
+  engine's layout keeps 80 ps more hold margin on every path between its two trees at
+  every corner, so a parent must keep each engine's ring_clk pin within 80 ps of its clk
+  pin at both corners. The skew is counted as the late arrival at one pin less the early
+  arrival at the other, with the 5% derate. The block's top checks it after the clock tree
+  and after routing, and the specification's Clocking section derives it.
 
 
 Power grid
 ==========
 
-The block's 2% static IR limit per rail is shared between the engines and the top, because
-their drops add (see the specification). The top's check assumes that the chip's grid feeds
-every M9 strap of the block where the two cross, with source points at most 40 um apart
-along every strap. The chip grid must feed the block at least this densely, or the drop in
-the top exceeds its share. The check uses the workload run's activity and 2 mW for each
-SRAM, so its figures are estimates.
+The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS 2.7 um apart at a
+5.4 um pitch a net, over the whole die height. The block's 2% static IR limit per rail is
+shared between the engines and the top, because their drops add (see the specification).
+The top's check assumes that the chip's grid crosses the M9 straps with VDD and VSS straps
+that alternate 16.2 um apart, and feeds every M9 strap where a strap of its net crosses it.
+From the die's lower edge, the VDD rows lie at 31.86 um plus multiples of 32.4 um (ten
+rows, to 323.46 um) and the VSS rows at 15.66 um plus multiples of 32.4 um (eleven rows, to
+339.66 um), so that each engine's middle row lies halfway between a VDD and a VSS row. A chip
+grid that feeds the block less densely, or with its rows moved along the straps, can raise
+the drop in the top above its share (see the specification's Top grid section).
+The check uses the workload run's activity and 2 mW for each SRAM, so its figures are
+estimates.
+
+The feed points are generated from the layout into the top's sign-off configuration
+(``scripts/chip_feed.py``), and ``make feed-points`` fails when they no longer match it.
 
 
 Engine abstracts and port budgets
@@ -155,3 +170,47 @@ main reset's period is split 540.7 ps to the top and 200 ps to the engine, whose
 paths measure about 130 ps. ring_rst_n belongs to the ring domain and is held to the ring
 ports' 2.5 ns. Its copies in the main domain pass synchronizers of their own, and the order
 in which they release across the engines does not matter.
+
+
+Hand-off views
+==============
+
+``make handoff`` collects the design after the late change in ``build/handoff/`` under
+plain names, with a ``MANIFEST`` of SHA-256 sums that ``sha256sum -c MANIFEST`` checks. The
+engine's files are the patched engine's. The block's layout is the signed-off top streamed
+with the patched engine's layout, and its netlist and SPEF are the signed-off top's own,
+because the change keeps the engine's outline and pins and the engine is a macro at the top.
+
+==================================  ==========================================================
+file                                use
+==================================  ==========================================================
+dmt_tx.gds                          the block's layout, engines included and SRAMs as black
+                                    boxes, for the chip's assembly
+dmt_engine.gds                      the engine's own layout, for checks of the engine alone
+dmt_engine.lef                      the engine's abstract, for placing and routing the top
+dmt_engine_{slow,typical,fast}.lib  the engine's timing at SS, TT and FF, for timing the top
+                                    with the engine as a macro
+dmt_tx.v, dmt_engine.v              the routed netlists, for gate simulation, equivalence and
+                                    flat timing
+dmt_tx.spef, dmt_engine.spef        the routed layouts' parasitics, extracted as the sign-off
+                                    extracts them
+dmt_tx.{func,shift}.sdc             the block's constraints in functional and shift mode
+dmt_engine.{func,shift}.sdc         the engine's constraints, with the port budgets above
+integration.rst                     these notes
+==================================  ==========================================================
+
+The PDK has a single set of RC rules, so each level has one SPEF file, which serves the slow
+and the fast corner alike. The constraints source the sign-off's port budget helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which times a port from the register
+nearest the mean clock arrival of the layout being timed. Another timer needs the same
+procedure or a fixed reference register in its place.
+
+The bit stream pins are on the north edge, the DAC lanes on the south edge, and the clocks,
+resets, ring, scan and test_mode pins on the west edge. The block's port delays count from
+its mean clock arrival, so the neighbours' flops are assumed to be clocked at that insertion
+delay. In the flat timing of the ``closure`` build, clk reached the block's registers at
+most 526.2 ps after the pin with a skew of 53.4 ps at SS, and inside the engines at most
+253.7 ps with a skew of 27.7 ps. The same run's clock report gives the mean as 497.6 ps at SS
+and 325.5 ps at FF. The patched engine gave the same clock figures. In shift mode the largest
+skew between an engine's clk and ring_clk pins was 54.7 ps at SS and 45.9 ps at FF (lo2, in
+the ``shift-pin-skew`` build), against the 80 ps given in Clocks and resets.

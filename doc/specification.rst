@@ -635,6 +635,16 @@ test enable. The wrapper ORs the inverted synchronized reset into the enable, so
 registers see their synchronous reset. Large register banks with a common enable (the
 pairing buffer, the splitter's word buffers, coefficient registers) are gated.
 
+The chains are stitched after the first global placement. In the engine each chain takes
+a band of flops from south to north and runs through it from west to east. At the top we
+stitch within a gated branch first and by location second. Each band is taken one clock
+gate's branch at a time from west to east, with the free registers as one more branch, and
+within a branch the chain snakes through stripes 4.32 um tall. Neighbours on a gated chain
+then share the tree down to their gate, and close neighbours on the free tree share more
+of it than distant ones, so a shift path sees a short uncommon clock path. Stitched by
+location alone, in bands across the whole die, the top's chains stepped between the
+splitter's banks at almost every flop, and nearly every scan input needed a hold buffer.
+
 The Vt mix is LVT and RVT, with SLVT only where slow-corner repair needs it, at most 35% of
 cells.
 
@@ -644,19 +654,92 @@ Power and IR
 
 * The engine has M1 and M2 followpins and M5 straps, and its supply pins are on M5 with no
   supply above. The SRAMs' M4 power pins are joined by M5 straps over them, 0.6 um wide at a
-  1.44 um pitch a pair, which reach two pairs past the SRAMs' halo over the rows.
-* The top has an M8 and M9 mesh and M6 and M7 straps down to the engines' M5 pins, sparse
-  enough to leave M6 and M7 for signals over the engines.
-* The top's M9 straps are fed where the chip's grid crosses them, modeled as source points
-  at most 40 um apart on every strap. The integration notes state this as a requirement.
+  1.44 um pitch a pair in the east column and 1.496 um in the west, which reach two pairs
+  past the SRAMs' halo over the rows. In the west column every SRAM pin end lies in a gap or
+  under most of a strap, since a strap over only a pin's end leaves a via pad that the kit's
+  rules forbid (M4.W.3, M4.S.2).
 * The 2% static IR limit per rail is split into 0.5% inside the engine and 1.5% in the top,
   because the drops add. Each SRAM counts 2 mW (estimate).
-* The engine's own IR check is fed only where the top's M6 straps will cross its M5 straps.
-  The M6 pitch divides the row pitch (the engine height plus the middle channel), so both
-  rows see the same crossings, and every SRAM sits under one. A check fed along the whole
-  M5 pins would hide the drop at the SRAMs.
+* The engine's own IR check is fed only where the top's M6 straps cross its M5 pins. Those
+  crossings repeat in both engine rows, and every SRAM sits under several. A check fed along
+  the whole M5 pins would hide the drop at the SRAMs.
 * Engine signals route on M1 to M5 and top signals on M1 to M7.
 
+Top grid
+--------
+
+The top's grid is sized from its 1.5% share, 10.5 mV a rail. Each engine draws 58.8 mW on
+the workload (run signoff-runs), 84 mA a rail, and the eight together 97% of the block's
+current. The chip's grid feeds the block's M9 straps where it crosses them, at points at
+most 40 um apart on every strap, and its VDD and VSS straps alternate. The top's IR check
+takes these points as ideal sources, and it draws each engine's whole current from the
+middle row of the engine's M5 pins, while in silicon an engine draws it along the whole
+pins, from every M6 crossing. The engine's own check covers the drop from the crossings to
+its cells, so the top's grid is built for the check's model without costing the engine.
+
+The first grid (M8 and M9 at 43.2 um a net, M6 at 10.8 um) read 2.27% and 2.24%. About
+1.5 points of that lay in the M5 pins between the middle row and the nearest M6 crossing,
+2.7 um away, and most of the rest in M8 and M9 carrying an engine's current over about
+20 um. The grid that replaced it:
+
+======  ==========  =====  =================================  ===============================
+layer   direction   width  placing                            extent
+======  ==========  =====  =================================  ===============================
+M1, M2  horizontal  0.018  rails, 0.54 um pitch               rows of the strips and channels
+M5      vertical    0.216  VDD and VSS 2.7 apart, 5.4 a net   strips and channels
+M6      horizontal  0.544  pairs 0.152 apart, every 6.0 um    core
+M7      vertical    0.544  VDD and VSS 1.35 apart, 2.7 a net  core
+M8      horizontal  1.6    pairs 1.04 apart, every 10.8 um    core
+M9      vertical    1.6    VDD and VSS 2.7 apart, 5.4 a net   die, supply pins
+======  ==========  =====  =================================  ===============================
+
+* One M6 pair and one M8 pair are centred on each engine's middle row, so the check's
+  current leaves the pins 0.35 um from where it enters them. The M6 pairs repeat every 6 um,
+  which divides the 162 um between the rows, so every engine sees the same crossings, but
+  not the 75.6 um from an engine's middle to its edge, so no pair lies over its pins. In the
+  channels pdngen adds a strap where a pair would cross an engine's edge.
+* In the strips and channels the M5 straps take the rails every 2.7 um, so that no rail hangs
+  more than about 5 um off its net's strap where the strips end at an engine's halo.
+* From the middle rows M7 and M9 carry each engine's current up and down to the feed rows,
+  so both are dense. M7 keeps about half its tracks for signals, and M9 carries none. Only
+  M9 reaches the die's edge, as the block's supply pins.
+* Every via stack joins neighbouring metals, except the rails' M2-to-M5 stacks in the strips
+  and channels, which are the engine's own kind. V6 cuts stand 0.078 um apart and V8 cuts
+  0.114 um, as the kit's spacing rules need.
+* The feed points lie in rows 32.4 um apart for each net, the fewest that keep them at most
+  40 um apart and repeat from one engine row to the next, 162 um up. VDD and VSS rows
+  alternate 16.2 um apart, and each engine's middle row lies halfway between a VDD and a
+  VSS row. The integration notes give the rows.
+
+The drop expected on each layer, by hand, for one engine's 84 mA on one rail in the check's
+model, with the check's resistances (M5 0.463, M6 0.38, M7 to M9 0.401 ohm a square; a V5
+cut 11.8, a V6 or V7 cut 8.2, a V8 cut 6.3 ohm):
+
+==================================  ===============================  =======
+path                                model                            drop
+==================================  ===============================  =======
+M5 pins, middle row to the M6 pair  40 pins a rail, 0.35 um each     1.3 mV
+V5 at those crossings               18 arrays of 80 cuts, 22 of 24   0.9 mV
+M6 pair to the M7 straps            up to 4.5 mA a crossing, 1.4 um  0.7 mV
+V6                                  56 arrays of 49 cuts             0.3 mV
+M7, M6 pair to M8 pair              1.5 mA a strap, 1 um             1.1 mV
+V7 and V8                           147 and 196 cuts an array        0.4 mV
+M8 to the M9 straps                 3 mA a strap, 2.7 um at most     0.6 mV
+M9 to the feed rows                 1.5 mA each way, 8.1 um          3.0 mV
+total                                                                8.3 mV
+==================================  ===============================  =======
+
+That is 1.2% by hand, an upper bound that keeps each engine's current on the straps over
+the engine itself. The M7, M8 and M9 straps run on past the engines, so the current spreads
+wider, and the grid alone, with the engines at 58.8 mW and the top's cells left out, read
+0.80% on VDD and 0.81% on VSS in the kit's IR solver, and the sign-off's ir check on the
+routed top read 0.80% and 0.85% (run closure). With M7 half as dense it read 0.98%
+and 0.97%, and with the rows 38.16 um apart and not aligned to the engines 1.00% and
+1.16% (run top-grid). The sign-off figures are in the runs table.
+
+Over each engine the M6 pairs block about 550 of its 2,362 M6 tracks and the M7 straps about
+1,260 of its 2,356 M7 tracks, with their spacing, which leaves about 1,800 and 1,100. The links
+to the south row and the north row's samples need about 160 wires a column.
 
 Floorplan
 =========
@@ -771,11 +854,63 @@ plan the tree as follows:
 * The top's tree is built in SLVT. In LVT it reached the far engines' pins at about 380 ps and
   the top's registers at 640 ps.
 * In the shift mode scan_clk drives both trees, and each engine balances its own two trees
-  inside. At the top, each engine's ring_clk pin is therefore delayed until it is no more
-  than half a delay step ahead of its clk pin, or the engine's ring-to-main paths miss hold.
+  inside. What the top leaves between an engine's clk and ring_clk pins falls on every path
+  between the engine's two trees, and is budgeted below.
 * The top's clk and ring_clk pins drive a buffer ahead of the clock muxes.
+* Each clock gate at the top is placed at the middle of the registers that it clocks, so
+  that its branch starts at its bank, and two registers on one branch share every buffer
+  down to the gate. Only the gate's own subtree (about 45 ps at FF) is left uncommon, where
+  a branch that parts near the root leaves some 300 ps to the 5% derate.
+* The tree builder balances gated against free branches only coarsely. After the tree is
+  built, a gate whose registers are clocked earlier than the free registers of its clock,
+  by more than half a delay step, is delayed at its clock pin. A late branch is left to the
+  hold repair.
 
 The cap matches the encoder's and the DAC interface's clocks.
+
+Engine clock pins in the shift mode
+-----------------------------------
+
+We count the skew between an engine's clk and ring_clk pins as hold sees it, that is the
+late arrival at one pin less the early arrival at the other, in whichever order is larger.
+It has three parts:
+
+* The 5% derate on the top's two branches from the clock muxes to the pins, each about
+  290 ps long at SS and 200 ps at FF. Half the sum of the early-to-late spreads at the two
+  pins comes to 45 to 50 ps at SS and 30 to 33 ps at FF on the routed top, the delay cells
+  at the ring pins included. It does not depend on the balance.
+* The balance. The top delays each engine's ring_clk pin in steps of one SLVT buffer
+  (about 16 ps at SS) until it is no more than half a step ahead of its clk pin at SS,
+  where the derate spread is the larger. At FF the offset then differs from the one at SS
+  by up to 12 ps.
+* Routing. Over six builds of the top the pins' offset moved by up to 17 ps from the
+  placement estimate of the balance, in either direction.
+
+==============================================  ======  ======
+item                                            SS      FF
+==============================================  ======  ======
+derate spread of the two branches               50 ps   33 ps
+balance, half a step                            8 ps    8 ps
+offset between the corners                      \-      12 ps
+moved by routing                                17 ps   17 ps
+worst skew expected                             75 ps   70 ps
+budget                                          80 ps   80 ps
+==============================================  ======  ======
+
+Balanced on the mean of both corners instead, the ring pin of lo3 ended up 20 ps behind its
+clk pin at SS already at the estimate (71 ps of skew), and balanced at SS with the rounding
+late, one engine reached 77 ps after routing.
+
+The budget is one figure for both corners, since the engine's flow reads it as one source
+latency range on ring_clk against clk, plus or minus 80 ps, which every corner times. The
+range is read into the shift mode for the engine's hold repair after the clock tree and
+after global routing, and for a check on the extracted wires that fails the finish stage
+if any shift hold path is short with it. Paths within one tree get the range back as
+reconvergence credit, so only the paths between the trees, and those from ring_in and the
+ring scan input, carry the extra margin. The committed shift constraints leave the range
+out, because the sign-off takes a source latency on a clock only and not on a port. The
+top checks each engine's pin skew against the budget after the clock tree and again on the
+extracted wires, and either check fails its stage.
 
 
 Timing budget
@@ -879,7 +1014,41 @@ Late change
 ===========
 
 After sign-off the output quantizer changes to round-to-nearest with symmetric saturation,
-``q = (y + 4096) >> 13`` saturated to [-511, 511]. It is made as an ECO on the signed-off
-engine's database with outline and pins unchanged, followed by reassembly of the block and
-a new flat timing run. The engine carries spare cells from its first layout, some of them
-beside the output quantizer. The RTL keeps the signed-off rule.
+``q = (y + 4096) >> 13`` saturated to [-511, 511], for the samples and the tail alike. A sum
+halfway between two outputs (a tie) rounds up, so y = 4096 gives 1 and y = -4096 gives 0.
+The change is made as an ECO on the signed-off engine's database with outline and pins
+unchanged, followed by reassembly of the block and a new flat timing run. The frozen RTL
+keeps the signed-off rule, and the new one exists only in the patched copy that the ECO is
+built from.
+
+The engine has no spare cells. Its first layout placed none, and the signed-off database
+holds only logic, taps and fill. The patch therefore places new cells in the fill beside
+the quantizers. Truncation never reads bit 12 of a filter sum, and synthesis left that bit
+without a register. Rounding reads it, so the patch adds one flop for bit 12 in each of the
+eight lanes and in the tail, and each joins the scan chain of its neighbour.
+
+Mean error
+----------
+
+The error of one output is e = q - y / 8192 in output LSBs, taken over the samples that
+round-to-nearest does not saturate (-511.5 x 8192 <= y < 511.5 x 8192). Truncation gives
+e in (-1, 0], with a mean near -0.5 LSB, which is the offset that the lab reports.
+Round-to-nearest gives e in (-0.5, 0.5]. When the fractions of y are spread evenly over
+their grid, the errors of the fractions f and 1 - f cancel, and only the ties are left, each
++0.5 LSB. With a share p of ties the mean error is p / 2.
+
+The grid of y is set by the largest power of two that divides every coefficient. The
+pass-through set (h[0] = 1024) gives the coarsest grid of the vectors, eight fractions and
+p = 1/8, while a set with an odd coefficient gives p = 1/8192. The tie bias is therefore at
+most 1/16 LSB. The rest of the error has a standard deviation of at most 1 / sqrt(12), about
+0.29 LSB, for a single sample, and we allow four standard deviations of the mean over N
+samples. The
+mean error must then satisfy::
+
+    |mean(e)| <= 1/16 + 1.2 / sqrt(N) LSB
+
+This is 0.081 LSB for the bench's rounding run (about 4,000 samples) and 0.067 LSB over all
+vectors (about 83,000 samples), against the 0.5 LSB of truncation. The bench's rounding run
+drives the pass-through set for ties and the hot set for saturation. It holds every sample
+and tail to the rule against the model's filter sum, and fails without a tie of each sign,
+without saturation at each bound, or with a mean error outside this bound.

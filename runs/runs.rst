@@ -171,6 +171,96 @@ stage was not reached.
      - \-
      - 0
      - 4,952
+   * - `engine-eco`_
+     - dmt_engine (late change, ECO)
+     - routed, filled, views and GDS
+     - 529 added, 130 removed
+     - +27.6
+     - 0
+     - +6.5
+     - \-
+     - 0
+     - 13,178 (placed)
+   * - `top-hold`_
+     - dmt_tx (rebuilt: clock gates at their banks, chains by gated branch)
+     - GDS
+     - 39,892 instances
+     - +44.5
+     - 0
+     - +11.2
+     - \-
+     - 0
+     - 4,952
+   * - `timing-correlation`_
+     - dmt_tx (routed top of `top-route` through the timing ECO, sign-off slack and routing)
+     - sign-off
+     - 70,860 instances before fill
+     - +7.9
+     - 0
+     - +2.2
+     - \-
+     - 0
+     - 4,952
+   * - `timing-correlation`_
+     - dmt_tx (both levels rebuilt with the fixed flow, sign-off slack and routing)
+     - sign-off
+     - \-
+     - +17.2
+     - 0
+     - +11.2
+     - \-
+     - 0
+     - 4,952
+   * - `shift-pin-skew`_
+     - dmt_engine (pin skew range of 80 ps in hold repair)
+     - GDS, sign-off slack only
+     - 71,488 (synthesized)
+     - +15.7 (sign-off +22.5)
+     - 0
+     - +8.8 (sign-off +8.6)
+     - \-
+     - 0
+     - 12,019
+   * - `shift-pin-skew`_
+     - dmt_tx (ring pins balanced at SS, pin skew checks)
+     - GDS, flat timing
+     - 24,996 (synthesized)
+     - +14.0
+     - 0
+     - +7.7
+     - \-
+     - 0
+     - 4,952
+   * - `closure`_
+     - dmt_engine (pin skew range, SRAM strap pads, timing ECO)
+     - GDS, whole sign-off PASS
+     - 71,483
+     - +19.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `closure`_
+     - dmt_tx (new grid, gates at banks, fast views, timing ECO)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +4.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0
+     - 4,952
+   * - `eco`_
+     - dmt_engine (late change on the closure engine)
+     - GDS, whole sign-off FAIL on two own goals
+     - 637 added, 126 removed
+     - +16.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0
+     - \-
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -179,3 +269,10 @@ stage was not reached.
 .. _engine-signoff: engine-signoff.rst
 .. _top-route: top-route.rst
 .. _signoff-runs: signoff-runs.rst
+.. _engine-eco: engine-eco.rst
+.. _top-hold: top-hold.rst
+.. _timing-correlation: timing-correlation.rst
+.. _shift-pin-skew: shift-pin-skew.rst
+.. _top-grid: top-grid.rst
+.. _closure: closure.rst
+.. _eco: eco.rst
