@@ -112,8 +112,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 remove_fillers
 set before [net_pins]
 set names_before [dict create]
+set locations_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] [[$inst getMaster] getName]
+    dict set locations_before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 
@@ -344,25 +346,71 @@ foreach inst [$block getInsts] {
         lappend old_insts $inst
     }
 }
+# Each new cell keeps a site free on either side, so that the router can
+# reach its pins without moving the wires of the old cells beside it.
+set_placement_padding -instances $created -left 1 -right 1
 legalize $old_insts
 
 # REPAIR
-# Only new cells and nets may change: every other cell is held.
+# Only new cells and nets may change: every other cell is held. Don't-touch
+# keeps an old cell's master but not its place, since the repair legalizes
+# each buffer it inserts and shifts its neighbours to make room; so the old
+# cells are locked as well until the repair ends.
 estimate_parasitics -placement
 set held {}
+set locked {}
 foreach inst $old_insts {
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
+# Nets whose pins the patch left as they were are held too: the repair
+# times the whole engine on estimated wires, and left free it buffered old
+# paths far from the change, whose routed timing had passed, and the router
+# then moved the wires around those buffers.
+set old_nets {}
+set pins_now [net_pins]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $pins_now $name]} {
+        $net setDoNotTouch 1
+        lappend old_nets $net
+    }
+}
+puts "eco: [llength $old_nets] unchanged nets held during repair"
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst $held {
     $inst setDoNotTouch 0
 }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach net $old_nets {
+    $net setDoNotTouch 0
+}
 legalize $old_insts
+
+# Every old cell must stand where it stood at the start.
+set moved 0
+foreach inst $old_insts {
+    if {[$inst getLocation] ne [dict get $locations_before [$inst getName]]} {
+        puts "eco: [$inst getName] moved from [dict get $locations_before [$inst getName]] to [$inst getLocation]"
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco: $moved cells of the signed-off engine moved"
+}
 check_placement -verbose
 
 # CHANGED NETS

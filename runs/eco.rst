@@ -106,3 +106,48 @@ too, since the top's layout does not change, and the command refuses a start tha
 final layout itself. The table is taken out, as there is no ECO of the top to freeze
 (``--only frozen`` then reads N/A). levels stays open on the engine's run, whose two goals
 fail. The whole run was not made again after that change.
+
+Moved cells and rerouted nets (run ``eco-trace``)
+------------------------------------------------
+
+The stage was run again, stopped and probed, on the engine built from a clean clone of
+commit d6a0b62 (the same layout scripts as ``closure``), with the figures counted from the
+DEFs against the signed-off engine's.
+
+*Moved cells.* The same six cells moved as in the whole run. Printing their places after
+each step showed them in place after the first legalization and moved after the repair.
+Don't-touch keeps an old cell's master but not its place: the repair legalizes each buffer
+that it inserts and shifts neighbours to make room. The old cells are now locked as well for
+the length of the repair, and the stage stops if any old cell stands elsewhere than at the
+start. With the lock taken out again the stage stopped as it should::
+
+   eco: hold13495 moved from 137484 7290 to 137592 7290
+   Error: ... eco: 6 cells of the signed-off engine moved
+
+*Rerouted nets.* Of the nets that the signed-off engine and the patched one share, 1,285 had
+other wires, of which 473 had other pins and 812 only neighbours' wires (trial A, the lock
+alone). 511 of those 812 lay at x below 25 um and y 75 to 135 um, by the ring node, far from
+the quantizers. The repair timed the whole engine on estimated wires, found hold misses on
+old paths there whose routed timing passed, and buffered them, since their nets were free;
+the router then moved the wires around the new buffers. The unchanged nets are now held as
+well (don't-touch) during the repair, so that only the nets whose pins the patch changes can
+take buffers; each new cell also keeps one free site on either side.
+
+=====================================  ========  ========  ========  ========
+trial                                  A         B         E         F
+=====================================  ========  ========  ========  ========
+old cells locked during the repair     yes       yes       yes       yes
+one free site beside each new cell     no        yes       no        yes
+unchanged nets held                    no        no        yes       yes
+cells added                            637       630       531       524
+nets cut by the stage                  1,120     1,113     910       903
+shared nets with other wires           1,285     1,208     556       523
+new nets                               647       640       541       534
+old cells moved                        0         0         0         0
+=====================================  ========  ========  ========  ========
+
+Trials C and D (B with the global router's layer adjustment at 0.10 and 0.0) gave 1,166
+and 1,226 shared nets with other wires, so the global router's room was not the cause. F is
+the stage now. On the sign-off extraction of F's routed DEF, setup WNS was +16.65 ps and
+hold WNS +6.31 ps, as before the change to the stage, and the timing ECO stage found nothing
+to repair. The whole runs on it are recorded below.

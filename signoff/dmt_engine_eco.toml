@@ -28,13 +28,13 @@ except = [
 reason = "round-to-nearest needs bit 12 of every filter sum, which truncation left without a register"
 
 # GOALS OF THE CHANGE
-# From the patch's plan on the signed-off engine: the new cones hold 524
+# From the patch's plan on the signed-off engine: the new cones hold 515
 # gates and 9 flops. Repair of the new cones on estimated wires, at the
-# engine's 10 ps hold margin with scan_en free, adds
-# hold buffers where it speeds their paths up; on this engine that took 105,
-# so the bound allows 120 cells of repair. Every cell of the signed-off
-# engine keeps its master and place. The nets whose pins change are
-# rerouted, and the router may move some neighbours.
+# engine's 10 ps hold margin with scan_en free, may add hold buffers where it
+# speeds their paths up; the bound allows 120 cells of repair. Every cell of
+# the signed-off engine keeps its master and place, and only nets whose pins
+# the patch changes may take repair buffers. Those nets, about 900 with the
+# new ones, are rerouted, and the router may move some neighbours.
 [[goal]]
 figure = "cells_added"
 max = 660.0
