@@ -310,17 +310,20 @@ ci-checks: ci-flow-dmt_tx
 # own checks: flat timing with the signed-off engine and with the ECO's,
 # insertion and skew, IR at each SRAM, latency, SLVT, floorplan, scan shift,
 # four-state and equivalence. Every step runs even when one before it fails,
-# and the target fails at the end if any did.
+# and the target fails at the end if any did. SIGNOFF_FLAGS goes to each
+# whole run: "--release --record" applies the release bars, where an open
+# item fails, and writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ECO_FLAT = FLAT_DIR=build/checks/flat_eco FLAT_ENGINE_NETLIST=build/dmt_engine_eco/final.v \
     FLAT_ENGINE_SPEF=build/dmt_engine_eco/final.spef FLAT_ENGINE_VIEWS=build/dmt_engine_eco/views \
     FLAT_TIMING_REPORT=build/checks/flat_timing_eco.rpt FLAT_CLOCK_REPORT=build/checks/clock_tree_eco.rpt
 
 SIGNOFF_STEPS = \
     "$(MAKE) feed-points" \
-    "signoff run signoff/dmt_engine.toml" \
-    "signoff run signoff/dmt_tx.toml" \
-    "signoff run signoff/dmt_engine_eco.toml" \
-    "signoff run signoff/dmt_tx_eco.toml" \
+    "signoff run $(SIGNOFF_FLAGS) signoff/dmt_engine.toml" \
+    "signoff run $(SIGNOFF_FLAGS) signoff/dmt_tx.toml" \
+    "signoff run $(SIGNOFF_FLAGS) signoff/dmt_engine_eco.toml" \
+    "signoff run $(SIGNOFF_FLAGS) signoff/dmt_tx_eco.toml" \
     "$(MAKE) dmt_engine-check dmt_tx-check" \
     "$(MAKE) checks check-scan VT_STAGE=final" \
     "$(MAKE) flat-timing" \
