@@ -311,8 +311,10 @@ ci-checks: ci-flow-dmt_tx
 # insertion and skew, IR at each SRAM, latency, SLVT, floorplan, scan shift,
 # four-state and equivalence. Every step runs even when one before it fails,
 # and the target fails at the end if any did. SIGNOFF_FLAGS goes to each
-# whole run: "--release --record" applies the release bars, where an open
-# item fails, and writes each run's figures to runs/signoff.csv.
+# whole run: "--record" writes each run's figures to runs/signoff.csv. The
+# release bars (--release) are applied afterwards, in a run of each
+# configuration on its own, since a release compares its figures with the
+# record and the two can't be written and read in one run.
 SIGNOFF_FLAGS ?=
 ECO_FLAT = FLAT_DIR=build/checks/flat_eco FLAT_ENGINE_NETLIST=build/dmt_engine_eco/final.v \
     FLAT_ENGINE_SPEF=build/dmt_engine_eco/final.spef FLAT_ENGINE_VIEWS=build/dmt_engine_eco/views \
