@@ -208,9 +208,10 @@ procedure or a fixed reference register in its place.
 The bit stream pins are on the north edge, the DAC lanes on the south edge, and the clocks,
 resets, ring, scan and test_mode pins on the west edge. The block's port delays count from
 its mean clock arrival, so the neighbours' flops are assumed to be clocked at that insertion
-delay. In the flat timing of the ``closure`` build, clk reached the block's registers at
+delay. In the flat timing of the ``release`` run, clk reached the block's registers at
 most 526.2 ps after the pin with a skew of 53.4 ps at SS, and inside the engines at most
 253.7 ps with a skew of 27.7 ps. The same run's clock report gives the mean as 497.6 ps at SS
-and 325.5 ps at FF. The patched engine gave the same clock figures. In shift mode the largest
-skew between an engine's clk and ring_clk pins was 54.7 ps at SS and 45.9 ps at FF (lo2, in
-the ``shift-pin-skew`` build), against the 80 ps given in Clocks and resets.
+and 325.5 ps at FF. The patched engine gave the same figures, but a block maximum of
+526.3 ps. In shift mode the largest skew between an engine's clk and ring_clk pins was 54.7
+ps at SS and 45.9 ps at FF (lo2, in the ``shift-pin-skew`` build), against the 80 ps given in
+Clocks and resets.

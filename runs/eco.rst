@@ -108,7 +108,7 @@ final layout itself. The table is taken out, as there is no ECO of the top to fr
 fail. The whole run was not made again after that change.
 
 Moved cells and rerouted nets (run ``eco-trace``)
-------------------------------------------------
+-------------------------------------------------
 
 The stage was run again, stopped and probed, on the engine built from a clean clone of
 commit d6a0b62 (the same layout scripts as ``closure``), with the figures counted from the
@@ -151,3 +151,47 @@ and 1,226 shared nets with other wires, so the global router's room was not the 
 the stage now. On the sign-off extraction of F's routed DEF, setup WNS was +16.65 ps and
 hold WNS +6.31 ps, as before the change to the stage, and the timing ECO stage found nothing
 to repair. The whole runs on it are recorded below.
+
+Whole runs of the stage as it is (run ``release``)
+--------------------------------------------------
+
+The clean ``make signoff`` of commit d91f88c (``release``) built the frozen engine, ran
+this stage on it and made both late-change configurations' whole runs::
+
+   eco: 524 cells of the new cones
+   eco: 126 cells removed
+   eco: 84637 unchanged nets held during repair
+   eco: 903 nets rerouted
+   eco: 0 violations left
+   eco: cells added 524, removed 126, resized 0
+   timing_eco: nothing to repair, the routed database goes on unchanged
+
+   signoff run --record signoff/dmt_engine_eco.toml
+   PASS  frozen       6 of 6 items passed, 231 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS dmt_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   signoff run --record signoff/dmt_tx_eco.toml
+   SIGNOFF PASS dmt_tx_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The frozen check counted 524 cells added, 126 removed, 0 resized, 0 moved and 1,174 nets
+rerouted; the last counts every net whose wires differ from the signed-off engine's, where
+the stage's 903 are the nets it cut. Both of the change's goals that failed before
+(cells_moved, nets_rerouted) pass, and ``signoff/pending`` is empty.
+
+=====================================  =================  =================
+figure (run ``release``)               signed off         after the change
+=====================================  =================  =================
+instances added / removed / resized    \-                 524 / 126 / 0
+instances moved, nets rerouted         \-                 0, 1,174
+engine setup WNS at SS (both modes)    +19.2 ps           +18.0 ps
+engine hold WNS at FF (both modes)     +6.4 ps            +6.3 ps
+top setup WNS at SS (both modes)       +4.5 ps            +4.5 ps
+top hold WNS at FF (both modes)        +10.9 ps           +10.9 ps
+flat setup WNS at SS, func and shift   +1.7 ps            +1.7 ps
+flat hold WNS at FF, func and shift    +6.4 ps            +6.3 ps
+engine IR, power                       0.330%, 58.87 mW   0.330%, 58.90 mW
+=====================================  =================  =================
+
+The engine's worst setup path moves onto the tail filter's partial sum, which the patch
+changes (+18.0 ps); the flat setup WNS stays on the top's own paths.

@@ -261,6 +261,46 @@ stage was not reached.
      - \-
      - 0
      - \-
+   * - `release`_
+     - dmt_engine (one make signoff, clean clone of d91f88c)
+     - GDS, whole sign-off PASS
+     - 71,483
+     - +19.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `release`_
+     - dmt_tx (same run)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +4.5 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - \-
+     - 0
+     - 4,952
+   * - `release`_
+     - dmt_engine_eco (same run)
+     - GDS, whole sign-off PASS, goals met
+     - 524 added, 126 removed
+     - +18.0 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0
+     - \-
+   * - `release`_
+     - dmt_tx_eco (same run)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +4.5 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - \-
+     - 0
+     - 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -276,3 +316,4 @@ stage was not reached.
 .. _top-grid: top-grid.rst
 .. _closure: closure.rst
 .. _eco: eco.rst
+.. _release: release.rst

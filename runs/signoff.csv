@@ -12,19 +12,19 @@ dmt_engine,setup_slack_ns,0.019173
 dmt_engine,synth_cells,71483
 dmt_engine,timed_endpoints,71819
 dmt_engine,wire_length_um,441570
-dmt_engine_eco,cell_area_um2,13253.1
+dmt_engine_eco,cell_area_um2,13244.8
 dmt_engine_eco,core_area_um2,21510.3
 dmt_engine_eco,die_area_um2,22796.1
 dmt_engine_eco,excepted_endpoints,1082
 dmt_engine_eco,exceptions,13
-dmt_engine_eco,hold_slack_ns,0.006316
+dmt_engine_eco,hold_slack_ns,0.006311
 dmt_engine_eco,max_delays_ns,1.6014
 dmt_engine_eco,period_ns,0.7407
-dmt_engine_eco,power_mw,58.8971
-dmt_engine_eco,setup_slack_ns,0.016577
+dmt_engine_eco,power_mw,58.8964
+dmt_engine_eco,setup_slack_ns,0.018021
 dmt_engine_eco,synth_cells,71368
 dmt_engine_eco,timed_endpoints,71855
-dmt_engine_eco,wire_length_um,446776
+dmt_engine_eco,wire_length_um,446703
 dmt_tx,bench_raw_gbps,225
 dmt_tx,bench_steady_end_ns,8719.1
 dmt_tx,bench_steady_start_ns,8079.7
@@ -34,7 +34,7 @@ dmt_tx,core_area_um2,225610
 dmt_tx,die_area_um2,229967
 dmt_tx,excepted_endpoints,182
 dmt_tx,exceptions,18
-dmt_tx,hold_slack_ns,0.006284
+dmt_tx,hold_slack_ns,0.010892
 dmt_tx,max_delays_ns,6.0814
 dmt_tx,period_ns,0.7407
 dmt_tx,power_mw,484.577
@@ -54,7 +54,7 @@ dmt_tx_eco,exceptions,18
 dmt_tx_eco,hold_slack_ns,0.010892
 dmt_tx_eco,max_delays_ns,6.0814
 dmt_tx_eco,period_ns,0.7407
-dmt_tx_eco,power_mw,484.797
+dmt_tx_eco,power_mw,484.792
 dmt_tx_eco,setup_slack_ns,0.004482
 dmt_tx_eco,synth_cells,24988
 dmt_tx_eco,timed_endpoints,51325
