@@ -164,3 +164,30 @@ applies the release bars and compares the figures with the record above:
    signoff run --release signoff/dmt_engine.toml
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS dmt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run --release signoff/dmt_tx.toml
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dmt_tx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run --release signoff/dmt_engine_eco.toml
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS dmt_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run --release signoff/dmt_tx_eco.toml
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dmt_tx_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each release run read the same figures as its record (record: every figure within its
+tolerance of runs/signoff.csv) and had nothing open. The four took 13, 39, 17 and 38 minutes
+(16:37 to 18:23).
+
+Hand-off
+--------
+
+``make handoff`` on the same build then copied 15 files into ``build/handoff/`` in 2 s
+without rebuilding anything, and ``sha256sum -c MANIFEST`` read every file as OK: both GDS,
+the patched engine's LEF, its Liberty at slow, typical and fast, both netlists and SPEF, the
+SDC of both levels in both modes, and the integration notes.
