@@ -34,9 +34,18 @@ build/.ready:
 # since CI runs several side by side.
 define content_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+	@{ sha256sum $(1); echo '$(2)'; echo '$(OUTSIDE_DIGEST)'; } | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "changed: $@"; fi
 endef
+
+# FILES OUTSIDE THE CHECKOUT
+# The kit's files and the port budget helper that the constraints source are
+# read by the stages, yet change with neither the checkout nor a tool's
+# version. Their content joins every sum, so that a stage built before such a
+# change is built again.
+OUTSIDE_FILES = $(KIT_FILES) $(sort $(shell sed -n 's/^source //p' $(wildcard constraints/*.sdc)))
+$(foreach file,$(OUTSIDE_FILES),$(if $(wildcard $(file)),,$(error $(file) is missing)))
+OUTSIDE_DIGEST := $(shell sha256sum $(OUTSIDE_FILES) | sha256sum | cut -c1-64)
 
 # The environment of a level's layout stages.
 level_env = DESIGN_NAME=$(1) FLOW_DIR=flow RESULTS_DIR=build/$(1) REPORTS_DIR=build/$(1)/reports \

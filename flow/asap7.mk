@@ -32,3 +32,8 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 SC_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_BLACK_BOXES = fakeram_.*|fakeregfile_.*
+
+# FILES READ BY THE STAGES
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SRAM_LIBS) $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) \
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+    $(KLAYOUT_TECH) $(SC_GDS)

@@ -81,7 +81,11 @@ def main():
     if missing:
         sys.exit(1)
 
-    merged.write(arguments.gds_file)
+    # Without timestamps, equal layouts stream to equal files.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(arguments.gds_file, options)
     print(f"gds_merge: {arguments.gds_file}, {len(masters)} cells, {len(kept_empty)} black boxes")
 
 
