@@ -120,7 +120,10 @@ build/%/timing_eco.sum: FORCE build/%/route.odb
 	$(call content_sum,build/$*/route.sum flow/extract.tcl flow/timing_eco.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS) $($*_TIMING_ECO_SETTINGS))
 
 build/%/finish.sum: FORCE build/%/timing_eco.odb
-	$(call content_sum,build/$*/timing_eco.sum flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS))
+	$(call content_sum,build/$*/timing_eco.sum flow/finish.tcl flow/extract.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS))
+
+build/%/finish_timing.sum: FORCE build/%/final.odb
+	$(call content_sum,build/$*/finish.sum flow/finish_timing.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/cts.odb: build/%/cts.sum
 	$(call run_stage,cts)
@@ -138,12 +141,17 @@ build/%/timing_eco.odb: build/%/timing_eco.sum
 	$(call extract,route)
 	$(call run_stage,timing_eco)
 
-# The final database, DEF and netlist, then the SPEF of that DEF and the last
-# timing on it.
+# The final database, DEF and netlist, and the SPEF of that DEF.
 build/%/final.odb: build/%/finish.sum
 	$(call run_stage,finish)
 	$(call extract,final)
+
+# The last timing on that SPEF and the engine clock pin budgets. It stands
+# apart from the final database, so that the views and the top's layout don't
+# wait for it.
+build/%/finish_timing.done: build/%/finish_timing.sum
 	$(call run_stage,finish_timing)
+	@touch $@
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
@@ -240,8 +248,8 @@ build/%/equivalence.txt: build/%/equivalence.sum
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place cts grt route,$(eval $(level)-$(stage): build/$(level)/$(stage).odb)))
 $(foreach level,$(LEVELS),$(eval $(level)-timing-eco: build/$(level)/timing_eco.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-finish: build/$(level)/final.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds))
+$(foreach level,$(LEVELS),$(eval $(level)-finish: build/$(level)/final.odb build/$(level)/finish_timing.done))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: build/$(level)/final.gds build/$(level)/finish_timing.done))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: build/$(level)/place.png))
 $(foreach level,$(LEVELS),$(eval $(level)-route-picture: build/$(level)/route.png))
 $(foreach level,$(LEVELS),$(eval $(level)-check: build/$(level)/floorplan_check.txt))
@@ -262,14 +270,20 @@ place: $(addsuffix -place,$(LEVELS))
 # level; the floorplan and scan check, the project's own checks, and the routed
 # netlist of each level against the RTL. Steps that don't depend on each other
 # run side by side: the function checks beside the engine's layout, and the
-# engine's layout checks beside the top's layout. Each sign-off run has its own
-# output folder, since a run empties its folder; a miss that signoff/pending
-# lists leaves a run open, and any other fails it.
-CI_JOBS ?= 6
+# engine's layout checks and last timing beside the top's layout. Each sign-off
+# run has its own output folder, since a run empties its folder; a miss that
+# signoff/pending lists leaves a run open, and any other fails it.
+#
+# The critical path is the engine's layout, the top's layout and the top's
+# timing run, so the layouts take 8 threads (both levels came out the same at
+# 4 and 8) and every step off that path runs at a lower priority.
+CI_JOBS ?= 7
+CI_FLOW_THREADS ?= 8
+CI_LOW = nice -n 10
 CI_LAYOUT = lock,placement,macros,grid
 CI_TIMING = routing,sdc,constrained,exceptions,slack
-CI_STEPS = ci-model $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-early-$(level) \
-    ci-layout-$(level) ci-timing-$(level) ci-own-$(level)) ci-feed ci-checks
+CI_STEPS = ci-model $(foreach level,$(LEVELS),ci-function-$(level) ci-flow-$(level) ci-finish-$(level) \
+    ci-early-$(level) ci-layout-$(level) ci-timing-$(level) ci-own-$(level)) ci-feed ci-checks
 
 ci: build/.ready
 	$(MAKE) -j$(CI_JOBS) --output-sync=target $(CI_STEPS)
@@ -279,10 +293,12 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-flow-dmt_engine: build/.ready
-	$(MAKE) dmt_engine-gds views
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_engine/final.gds views
 
 ci-flow-dmt_tx: ci-flow-dmt_engine
-	$(MAKE) dmt_tx-gds
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_tx/final.gds
+
+ci_priority_dmt_engine = $(CI_LOW)
 
 # The steps of one level. Phony targets take no pattern rules, so each level
 # gets its own.
@@ -290,25 +306,28 @@ define ci_level
 ci-function-$(1): build/.ready
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(1)
 
+ci-finish-$(1): ci-flow-$(1)
+	$(CI_LOW) $(MAKE) build/$(1)/finish_timing.done
+
 ci-early-$(1): ci-flow-$(1)
-	signoff run signoff/$(1).toml --early build/$(1)/place.def
+	$(CI_LOW) signoff run signoff/$(1).toml --early build/$(1)/place.def
 
 ci-layout-$(1): ci-flow-$(1)
-	signoff run signoff/$(1).toml --only $(CI_LAYOUT) --out build/signoff/ci_layout_$(1)
+	$(CI_LOW) signoff run signoff/$(1).toml --only $(CI_LAYOUT) --out build/signoff/ci_layout_$(1)
 
 ci-timing-$(1): ci-flow-$(1)
-	signoff run signoff/$(1).toml --only $(CI_TIMING) --out build/signoff/ci_timing_$(1)
+	$$(ci_priority_$(1)) signoff run signoff/$(1).toml --only $(CI_TIMING) --out build/signoff/ci_timing_$(1)
 
 ci-own-$(1): ci-flow-$(1)
-	$(MAKE) $(1)-check $(1)-equivalence
+	$(CI_LOW) $(MAKE) $(1)-check $(1)-equivalence
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 
 ci-feed: ci-flow-dmt_tx
-	$(MAKE) feed-points
+	$(CI_LOW) $(MAKE) feed-points
 
 ci-checks: ci-flow-dmt_tx
-	$(MAKE) checks check-scan VT_STAGE=final
+	$(CI_LOW) $(MAKE) checks check-scan VT_STAGE=final
 
 .PHONY: ci $(CI_STEPS)
 
