@@ -71,4 +71,23 @@ Fixes
 Step by step against clean
 --------------------------
 
-To be recorded with the final build of release 1.0.1.
+With the fixes in (commit fbd1bcd, the release's design), one build folder was built clean
+with ``make dmt_engine-gds views dmt_tx-gds THREADS=4`` (26 minutes, with other work on the
+machine). Then ``flow/route.tcl`` had a comment line appended and the same command rebuilt
+both levels from routing, and with the script restored the same command rebuilt them from
+routing again. The three builds gave the same files:
+
+==============================  ==============  ==============  ==============
+file (first 12 hex digits)      clean           touched         restored
+==============================  ==============  ==============  ==============
+dmt_engine final.def            679120894619    679120894619    679120894619
+dmt_engine final.gds            e3da46b3a619    e3da46b3a619    e3da46b3a619
+dmt_engine views, LEF           cf707d139d3e    cf707d139d3e    cf707d139d3e
+dmt_engine views, fast Liberty  131a81d15ada    131a81d15ada    131a81d15ada
+dmt_tx final.def                bec36b189c38    bec36b189c38    bec36b189c38
+dmt_tx final.gds                8f63e8e0e584    8f63e8e0e584    8f63e8e0e584
+==============================  ==============  ==============  ==============
+
+The final DEFs also equal those of run ``release`` at 8 threads. The views came out equal
+after each rebuild, so the top's floorplan sum did not change and the top was rebuilt from
+routing only, as its own route script had changed.
