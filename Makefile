@@ -309,7 +309,8 @@ ci-checks: ci-flow-dmt_tx
 # reads its verdict, the ECO's engine and top after them, and the project's
 # own checks: flat timing with the signed-off engine and with the ECO's,
 # insertion and skew, IR at each SRAM, latency, SLVT, floorplan, scan shift,
-# four-state and equivalence. Every step runs even when one before it fails,
+# four-state and equivalence, and the hand-off views, whose SDC are checked
+# against the late change's whole runs. Every step runs even when one before it fails,
 # and the target fails at the end if any did. SIGNOFF_FLAGS goes to each
 # whole run: "--record" writes each run's figures to runs/signoff.csv. The
 # release bars (--release) are applied afterwards, in a run of each
@@ -331,7 +332,8 @@ SIGNOFF_STEPS = \
     "$(MAKE) flat-timing" \
     "$(MAKE) flat-timing $(ECO_FLAT)" \
     "python3 scripts/sram_ir.py build/signoff/dmt_engine build/signoff/dmt_tx" \
-    "$(MAKE) dmt_engine-equivalence dmt_tx-equivalence dmt_engine-eco-equivalence"
+    "$(MAKE) dmt_engine-equivalence dmt_tx-equivalence dmt_engine-eco-equivalence" \
+    "$(MAKE) handoff"
 
 signoff: build/.ready
 	$(MAKE) dmt_engine-gds views dmt_tx-gds dmt_engine-eco dmt_tx-eco-gds
