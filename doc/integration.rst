@@ -194,16 +194,43 @@ dmt_tx.v, dmt_engine.v              the routed netlists, for gate simulation, eq
                                     flat timing
 dmt_tx.spef, dmt_engine.spef        the routed layouts' parasitics, extracted as the sign-off
                                     extracts them
-dmt_tx.{func,shift}.sdc             the block's constraints in functional and shift mode
-dmt_engine.{func,shift}.sdc         the engine's constraints, with the port budgets above
+dmt_tx.{func,shift}.sdc             the block's constraints in functional and shift mode,
+                                    as plain SDC for the routed block
+dmt_engine.{func,shift}.sdc         the engine's constraints, with the port budgets above, as
+                                    plain SDC for the routed engine
 integration.rst                     these notes
 ==================================  ==========================================================
 
 The PDK has a single set of RC rules, so each level has one SPEF file, which serves the slow
-and the fast corner alike. The constraints source the sign-off's port budget helper
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which times a port from the register
-nearest the mean clock arrival of the layout being timed. Another timer needs the same
-procedure or a fixed reference register in its place.
+and the fast corner alike.
+
+The SDC files are generated from the committed constraints on the routed layouts, and hold
+plain SDC commands with every port, pin and cell named, so any timer that reads SDC can read
+them. They source no script and call no procedure. The committed constraints count every
+port delay from the register nearest the mean clock arrival of the layout being timed,
+through a procedure of the sign-off's own. In the hand-off files each port delay names its
+clock and that register's clock pin as its ``-reference_pin``, so the budget counts from
+the clock's arrival at that register. At each corner the register nearest the mean stands
+for the mean, and one register serves all three corners: the one whose early and late clock
+arrivals come nearest those of each corner's own register at SS, TT and FF at once. Each
+file's header gives its arrivals against those and the mean at each corner, with the layout
+and the committed SDC that the file was generated from. The clocks are propagated, and times
+are in ps and capacitances in fF, as in the kit's Liberty. The reason for each exception is
+given in the committed SDC, whose comments the generated files leave out.
+
+Before the files are handed over, each is read into OpenSTA with the netlist, Liberty and
+SPEF of this folder, in a session that has none of the sign-off's procedures, and every path
+that the sign-off reports from or to a port on the same layout must come within 1 ps of the
+same path in that session at SS and FF (run ``handoff-sdc``). The largest difference seen
+was 0.69 ps, and comes from the one register serving every corner.
+
+In shift mode OpenSTA takes the kit's clock gates to stop the clock. Their CLK to GCLK arc
+carries a when condition on SE, and with scan_en held at 1 by case analysis the timer
+disables the arc, which leaves every gated register unclocked (10,459 of the engine's 17,684
+clock sinks). The generator and the check therefore read the kit's sequential Liberty with
+that condition taken off the ten clock gates of each file (``flow/clock_gate_liberty.py``),
+which is also the only way in which the sign-off's timing copies of those files differ from
+the kit's. A team that times the shift mode in OpenSTA needs the same copy.
 
 The bit stream pins are on the north edge, the DAC lanes on the south edge, and the clocks,
 resets, ring, scan and test_mode pins on the west edge. The block's port delays count from
