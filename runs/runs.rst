@@ -301,6 +301,16 @@ stage was not reached.
      - \-
      - 0
      - 4,952
+   * - `handoff-sdc`_
+     - dmt_engine_eco and dmt_tx, hand-off SDC
+     - plain SDC, port slacks within 0.69 ps of the sign-off's
+     - \-
+     - +4.9 (top, func SS, port)
+     - \-
+     - +13.6 (engine, shift FF, port)
+     - \-
+     - \-
+     - \-
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -317,3 +327,4 @@ stage was not reached.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _release: release.rst
+.. _handoff-sdc: handoff-sdc.rst
