@@ -98,8 +98,10 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # Each SDC is read into OpenSTA with the hand-off's own netlist, Liberty and
 # SPEF, in a session without the helper. Every path that the sign-off reports
 # from or to a port, on the same layout at SS and FF, must come within 1 ps of
-# the same path in that session. The late change's whole runs (make signoff)
-# give those slacks.
+# the same path in that session, and every port delay must have the clock and
+# value of the constraints as the sign-off read them, since the sign-off
+# reports some inputs at no path. The late change's whole runs (make signoff)
+# give those slacks and constraints.
 HANDOFF_SIGNOFF ?= build/signoff
 handoff_signoff_name.dmt_engine = dmt_engine_eco
 handoff_signoff_name.dmt_tx = dmt_tx_eco
@@ -121,9 +123,11 @@ $(HANDOFF_WORK)/$(1).$(2).$(3).slacks: $(addprefix $(HANDOFF_DIR)/,$(1).v $(1).s
 	    || { tail -20 $(HANDOFF_WORK)/$(1).$(2).$(3).check.log; rm -f $$@; exit 1; }
 
 $(HANDOFF_WORK)/$(1).$(2).$(3).compare: $(HANDOFF_WORK)/$(1).$(2).$(3).slacks scripts/handoff_slacks.py \
-        $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/sta.tsv
+        $(addprefix $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/,sta.tsv effective.sdc)
 	python3 scripts/handoff_slacks.py --label "$(1) $(2) $(handoff_corner_name.$(3))" --handoff $$< \
 	    --signoff $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/sta.tsv \
+	    --sdc $(HANDOFF_DIR)/$(1).$(2).sdc \
+	    --signoff-sdc $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/effective.sdc \
 	    --report $$@
 endef
 

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 import sys
 
 TOLERANCE_PS = 1.0
+# Delays of the two SDC must agree to this (ps), beyond the rounding of write_sdc.
+DELAY_AGREEMENT_PS = 0.001
+
+DELAY_LINE = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]*)\}\] -(min|max) -add_delay "
+                        r"(-reference_pin \[get_pins \{[^}]*\}\] )?\[get_ports \{([^}]*)\}\]$")
 
 
 class Unreadable(Exception):
@@ -71,6 +77,45 @@ def read_signoff(path):
     return ports, rows
 
 
+def read_delays(path, scale):
+    """{(input or output, port, min or max): (clock, delay in ps, reference pin or None)} of one SDC
+    written by write_sdc."""
+    delays = {}
+    with open(path) as file:
+        for number_of_line, line in enumerate(file, 1):
+            if not line.startswith(("set_input_delay", "set_output_delay")):
+                continue
+            where = f"{path}:{number_of_line}"
+            match = DELAY_LINE.match(line.rstrip("\n"))
+            if not match:
+                raise Unreadable(f"{where}: unparsed port delay '{line.rstrip()}'")
+            direction, delay, clock, side, reference, port = match.groups()
+            key = (direction, port, side)
+            if key in delays:
+                raise Unreadable(f"{where}: a second {side} {direction} delay on {port}")
+            delays[key] = (clock, number(delay, where) * scale, reference)
+    if not delays:
+        raise Unreadable(f"{path}: no port delay")
+    return delays
+
+
+def compare_delays(label, ours, theirs):
+    """Every port delay's clock and value against the constraints as the sign-off read them."""
+    failures = []
+    for key in sorted(set(ours) | set(theirs)):
+        direction, port, side = key
+        if key not in ours or key not in theirs:
+            where = "the hand-off's SDC" if key not in ours else "the sign-off's"
+            failures.append(f"{label}: {port} has no {side} {direction} delay in {where}")
+        elif not ours[key][2] or not theirs[key][2]:
+            where = "the hand-off's SDC" if not ours[key][2] else "the sign-off's"
+            failures.append(f"{label}: {port} {side} {direction} delay has no reference pin in {where}")
+        elif ours[key][0] != theirs[key][0] or abs(ours[key][1] - theirs[key][1]) > DELAY_AGREEMENT_PS:
+            failures.append(f"{label}: {port} {side} {direction} delay {ours[key][1]:.3f} ps on {ours[key][0]} "
+                            f"against the sign-off's {theirs[key][1]:.3f} ps on {theirs[key][0]}")
+    return failures
+
+
 def compare(label, ours, theirs, report):
     """Each path that the sign-off reports at a port against ours from or to the same port and pin."""
     inputs, outputs = ours
@@ -135,22 +180,28 @@ def main():
     parser.add_argument("--label", required=True, help="level, mode and corner")
     parser.add_argument("--handoff", required=True, help="port slacks from the hand-off's session")
     parser.add_argument("--signoff", required=True, help="the sign-off's timing facts (sta.tsv)")
+    parser.add_argument("--sdc", required=True, help="the hand-off's SDC")
+    parser.add_argument("--signoff-sdc", required=True, help="the constraints as the sign-off read them")
     parser.add_argument("--report", required=True, help="summary to write")
     arguments = parser.parse_args()
     try:
         ours = read_handoff(arguments.handoff)
         theirs = read_signoff(arguments.signoff)
+        # The hand-off's SDC is in ps, as the kit's Liberty; the sign-off writes ns.
+        our_delays = read_delays(arguments.sdc, 1.0)
+        their_delays = read_delays(arguments.signoff_sdc, 1000.0)
     except (OSError, Unreadable) as error:
         print(f"handoff_slacks: {arguments.label}: FAIL, {error}")
         return 1
     with open(arguments.report, "w") as report:
         failures, ports = compare(arguments.label, ours, theirs, report)
+    failures = compare_delays(arguments.label, our_delays, their_delays) + failures
     for failure in failures[:20]:
         print(f"handoff_slacks: {failure}")
     if len(failures) > 20:
         print(f"handoff_slacks: and {len(failures) - 20} more")
     verdict = "FAIL" if failures else "PASS"
-    print(f"handoff_slacks: {arguments.label}: {verdict}, {ports} ports, {len(failures)} paths or ports over "
+    print(f"handoff_slacks: {arguments.label}: {verdict}, {ports} ports, {len(failures)} paths, ports or delays over "
           f"{TOLERANCE_PS} ps or unmatched")
     return 1 if failures else 0
 
