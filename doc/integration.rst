@@ -221,8 +221,9 @@ given in the committed SDC, whose comments the generated files leave out.
 Before the files are handed over, each is read into OpenSTA with the netlist, Liberty and
 SPEF of this folder, in a session that has none of the sign-off's procedures, and every path
 that the sign-off reports from or to a port on the same layout must come within 1 ps of the
-same path in that session at SS and FF (run ``handoff-sdc``). The largest difference seen
-was 0.69 ps, and comes from the one register serving every corner.
+same path in that session at SS and FF, and every port delay must have the clock and value
+that the sign-off read (run ``handoff-sdc``). The largest difference seen was 0.69 ps, and
+comes from the one register serving every corner.
 
 In shift mode OpenSTA takes the kit's clock gates to stop the clock. Their CLK to GCLK arc
 carries a when condition on SE, and with scan_en held at 1 by case analysis the timer
