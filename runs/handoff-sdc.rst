@@ -28,9 +28,11 @@ session. It lists the worst path from every input port to every endpoint that it
 and the worst path to every output port. Every path that the sign-off's slack facts report
 from or to a port must match within 1 ps. An input that the sign-off never reports, because
 each of its endpoints has a worse path from elsewhere, is held to the sign-off's slack at
-those endpoints less 1 ps. A path or port that the sign-off does not report, an unparsed
-line or a missing file fails the check, and ``MANIFEST`` is written only after all eight
-comparisons pass.
+those endpoints less 1 ps. Every port delay must also have the clock and value of the
+constraints as the sign-off read them (its ``effective.sdc``, written in ns) and a
+reference pin. A path or port that the sign-off does not report, an unparsed line or a
+missing file fails the check, and ``MANIFEST`` is written only after all eight comparisons
+pass.
 
 The comparison ran on copies of the release's layouts (``cp -a`` of the build folders of
 run ``release``), against that run's whole sign-off runs of ``dmt_engine_eco`` and
@@ -72,7 +74,8 @@ What failed on the way
   sign-off names ``g_lane[0].rotated_lane_imag[2]``, so the references come from OpenROAD.
 * Comparing by port alone failed on ``lnk_data[11]`` and ``lnk_data[19]``, which the
   sign-off never reports (the worst path to each of their flops starts at ``lnk_valid``).
-  Such inputs are now held to their endpoints' slack.
+  Such inputs are now held to their endpoints' slack, and every port delay is compared with
+  the sign-off's constraints (below).
 
 Result
 ------
@@ -123,8 +126,8 @@ dmt_tx shift FF      setup  839 (1)         3295.25 ring_out[2]  3294.82 ring_ou
 dmt_tx shift FF      hold   838 (2)         18.16 scan_in[13]    18.67 scan_in[13]    0.513
 ===================  =====  ==============  ===================  ===================  ==========
 
-All eight comparisons passed (``handoff_slacks: dmt_tx shift FF: PASS, 840 ports, 0 paths
-or ports over 1.0 ps or unmatched``) and the folder's ``MANIFEST`` now lists 15 files. The
+All eight comparisons passed (``handoff_slacks: dmt_tx shift FF: PASS, 840 ports, 0 paths,
+ports or delays over 1.0 ps or unmatched``) and the folder's ``MANIFEST`` now lists 15 files. The
 differences come from the one reference register: in the engine's shift mode no register
 comes nearer than 0.69 ps to SS's own register on both arrivals while also serving TT and
 FF, and that shows on every port at SS.
@@ -137,17 +140,25 @@ A copy of the engine's functional SDC in ``build/handoff_bad/`` had three change
 layout's), and the maximum delays of ``lnk_last`` (input) and ``smp_sof`` (output) went from
 444 to 445.5 ps. ``make HANDOFF_DIR=build/handoff_bad HANDOFF_WORK=build/handoff_bad_work
 -o build/handoff_bad/dmt_engine.func.sdc build/handoff_bad_work/dmt_engine.func.slow.compare``
-failed::
+first failed on the slacks alone::
 
    handoff_slacks: dmt_engine func SS: lnk_valid to u_link_rx.beat_data[3]$_DFFE_PP_/D (max) 275.86 ps against the sign-off's 18.27 ps
    handoff_slacks: dmt_engine func SS: FAIL, 167 ports, 93 paths or ports over 1.0 ps or unmatched
 
-The 93 are 92 paths from ``lnk_valid`` (about 257.6 ps more setup slack and 217.8 ps less
+These were 92 paths from ``lnk_valid`` (about 257.6 ps more setup slack and 217.8 ps less
 hold slack) and ``smp_sof (max) 92.12 ps against the sign-off's 93.58 ps``. The 1.5 ps on
-``lnk_last`` was not caught. The sign-off never reports ``lnk_last``, since the worst path
-to each of its flops starts at ``lnk_valid``, so the check holds it only to those flops'
-slack, which its paths clear by more than 1 ps. This is a weakness of the check, listed
-below.
+``lnk_last`` passed, since the sign-off reports no path from ``lnk_last`` (the worst path to
+each of its flops starts at ``lnk_valid``) and its paths cleared those flops' slack. The
+check then gained the comparison of every port delay with the sign-off's ``effective.sdc``,
+and the same copy failed on all three changes::
+
+   handoff_slacks: dmt_engine func SS: lnk_last max input delay 445.500 ps on clk against the sign-off's 444.000 ps on clk
+   handoff_slacks: dmt_engine func SS: lnk_valid max input delay has no reference pin in the hand-off's SDC
+   handoff_slacks: dmt_engine func SS: lnk_valid min input delay has no reference pin in the hand-off's SDC
+   handoff_slacks: dmt_engine func SS: smp_sof max output delay 445.500 ps on clk against the sign-off's 444.000 ps on clk
+   handoff_slacks: dmt_engine func SS: FAIL, 167 ports, 97 paths, ports or delays over 1.0 ps or unmatched
+
+The eight comparisons of the generated files passed again with it.
 
 The generator refused sinks with an INF arrival, a helper's mean 0.47 ps from its own and a
 port delay without a reference pin, the comparison refused an unparsed slack, a sign-off
@@ -159,10 +170,11 @@ kept).
 Not checked
 -----------
 
-* Inputs that the sign-off never reports (33 at setup and up to 3 at hold on the engine, 1
-  to 3 on the top, ``lnk_data`` and ``lnk_last`` among them) are held only to the slack of
-  their endpoints, so a budget error on them that keeps their paths above their flops'
-  worst goes unseen, as the 1.5 ps on ``lnk_last`` above did.
+* Inputs that the sign-off never reports at a path (33 at setup and up to 3 at hold on the
+  engine, 1 to 3 on the top, ``lnk_data`` and ``lnk_last`` among them) have their slack held
+  only to that of their endpoints. Their delays are compared with the sign-off's
+  constraints, but a wrong reference register on them alone would be seen only through the
+  endpoints' bound.
 * TT: the SDC serve TT too and the sign-off has TT facts, but only SS and FF were
   compared.
 * No timer other than OpenSTA read the files. Register names are written as the netlist
