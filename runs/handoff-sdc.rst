@@ -39,7 +39,9 @@ run ``release``), against that run's whole sign-off runs of ``dmt_engine_eco`` a
 ``dmt_tx_eco``, whose slack facts are ``timing/MODE/CORNER/sta.tsv`` of each run. The
 extracted SPEF of both levels equals the sign-off's extraction apart from its date line.
 ``make -j2 THREADS=1 handoff HANDOFF_SIGNOFF=<release build>/signoff`` ran only the
-hand-off steps.
+hand-off steps. The synthesis and layout tools were replaced on ``PATH`` by stubs that
+refuse to run, apart from printing their versions for the content sums, so that nothing
+else could have been rebuilt.
 
 What failed on the way
 ----------------------
@@ -160,7 +162,9 @@ and the same copy failed on all three changes::
 
 The eight comparisons of the generated files passed again with it.
 
-The generator refused sinks with an INF arrival, a helper's mean 0.47 ps from its own and a
+The check's session, given the committed engine SDC in place of the generated one, stopped
+with ``handoff_timing: the port budget helper is loaded``. The generator refused sinks with
+an INF arrival, a helper's mean 0.47 ps from its own and a
 port delay without a reference pin, the comparison refused an unparsed slack, a sign-off
 file cut short, an input path whose endpoint the sign-off does not report and an input held
 1.5 ps below its endpoint's slack, and ``flow/clock_gate_liberty.py`` refused a Liberty file
