@@ -1047,6 +1047,7 @@ module dmt_engine_tb;
   endtask
 
   task automatic test_mismatch();
+    parity_across_resets();
     configure(T_TYP, C_A, 1'b0);
     link_queue.push_back(P_TYP);
     frame(F_START, 1'b0);
@@ -1085,6 +1086,56 @@ module dmt_engine_tb;
     expect_status(16'h0002, $sformatf("STATUS after %0d beats", beat_count(payload)));
     clear_status(16'h0002);
     expect_status(16'h0000, "STATUS after the clear");
+  endtask
+
+  // PARITY FLAG ACROSS RESETS
+  // The ring always writes a correct parity bit, so only an entry that it never wrote can
+  // fail the check. Entry 0 keeps what the table held at power-up, and its parity bit, which
+  // a ring read returns unchecked, tells whether a real frame sets the flag. The samples of
+  // these frames depend on that entry and are not compared.
+  task automatic parity_across_resets();
+    logic [15:0] data0;
+    logic [15:0] data1;
+    logic [22:0] entry;
+    logic [15:0] flag;
+    for (int k = 1; k < 128; k++)
+      write_entry(k, table_mem[T_TYP * 128 + k], table_mem[T_TYP * 128 + k][3:0]);
+    write(TAB_ADDR, 16'h0000);
+    write(TAB_CMD, 16'h0002);
+    wait_table_idle();
+    read(TAB_DATA0, data0);
+    read(TAB_DATA1, data1);
+    entry = {data1[15], data1[8:0], data0[12:0]};
+    flag = {15'h0000, ^entry};
+    $display("NOTE entry 0 at power-up %h, parity %s", entry, flag[0] ? "wrong" : "right");
+    checking = 1'b0;
+    unchecked_frame();
+    host.expect_read(0, STATUS, 16'h0001, flag, "STATUS parity after a frame over entry 0");
+
+    // one clear leaves the clear crossing at an odd count, and the next frame sets the flag
+    // again
+    write(STATUS, 16'h0001);
+    repeat (FRAME) @(posedge clk);
+    host.expect_read(0, STATUS, 16'h0001, 16'h0000, "STATUS parity after its clear");
+    unchecked_frame();
+    host.expect_read(0, STATUS, 16'h0001, flag, "STATUS parity set again");
+
+    // ring_rst_n alone keeps the main domain's flag, and rst_n clears it
+    ring_reset(5);
+    repeat (3) @(posedge ring_clk);
+    host.expect_read(0, STATUS, 16'h0001, flag, "STATUS parity kept across ring_rst_n");
+    repeat (FRAME) @(posedge clk);
+    host.expect_read(0, STATUS, 16'h0001, flag, "STATUS parity a frame after ring_rst_n");
+    main_reset(cycles_of(20ns), 0.5);
+    wait_main_ready();
+    expect_status(16'h0000, "STATUS after rst_n");
+    write_entry(0, table_mem[T_TYP * 128], table_mem[T_TYP * 128][3:0]);
+  endtask
+
+  task automatic unchecked_frame();
+    link_queue.push_back(P_TYP);
+    frame(F_START, 1'b0);
+    repeat (FRAME + 90) @(posedge clk);
   endtask
 
   // Table commands are counted from the last reset of both ends of their crossing.
