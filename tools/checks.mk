@@ -46,3 +46,40 @@ checks: check-xprop check-latency check-vt
 
 .PHONY: check-xprop-dmt_tx check-xprop-dmt_engine check-xprop check-latency check-vt checks \
     $(addsuffix -vt,$(LEVELS))
+
+# MUTANT PROOFS
+# Survivors of the mutants check that change no output are proved equal to the RTL, each
+# from its patch in tests/cases/mutants/ and at the module named here. A mutant that changes
+# an output must fail, as 92 does at its synchronizer:
+#   make mutant-proof-92 MUTANT_PROOFS=92:dmt_sync
+MUTANT_PROOFS = 1:dmt_reset_sync 8:dmt_engine 20:dmt_engine 94:dmt_engine 109:dmt_engine
+mutant_clocks_dmt_engine = 'clk', 'ring_clk'
+mutant_constants_dmt_engine = scan_en: 0
+mutant_reset_dmt_engine = rst_n: 0, ring_rst_n: 0
+mutant_reset_cycles_dmt_engine = 16
+mutant_clocks_dmt_frontend = 'clk'
+mutant_constants_dmt_frontend = scan_en: 0
+mutant_reset_dmt_frontend = rst_sync_n: 0
+mutant_reset_cycles_dmt_frontend = 12
+mutant_clocks_dmt_reset_sync = 'clk'
+mutant_clocks_dmt_sync = 'clk'
+mutant_reset_dmt_sync = rst_sync_n: 0
+
+mutant_proof = env $(call level_env,dmt_engine) ADDITIONAL_LEFS="$(dmt_engine_SYNTH_LEFS)" \
+    ADDITIONAL_LIBS="$(dmt_engine_SYNTH_LIBS)" RTL="$(dmt_engine_RTL)" \
+    LIBS="$(SLOW_LIB_FILES) $(dmt_engine_SYNTH_LIBS)" SDC=$(dmt_engine_SDC) THREADS=$(THREADS) \
+    CLOCKS="$(mutant_clocks_$(2))" CONSTANTS="$(mutant_constants_$(2))" \
+    RESET="$(mutant_reset_$(2))" RESET_CYCLES=$(or $(mutant_reset_cycles_$(2)),4) \
+    MODE=$(if $(mutant_reset_$(2)),reset,replace) \
+    tools/mutant_proof.sh $(2) tests/cases/mutants/$(1).patch build/mutants/proof_$(1)
+
+mutant-proof-%: build/.ready
+	@echo "mutant proof: $* (build/mutants/proof_$*.log)"
+	@mkdir -p build/mutants
+	@$(call mutant_proof,$*,$(lastword $(subst :, ,$(filter $*:%,$(MUTANT_PROOFS))))) \
+	    > build/mutants/proof_$*.log 2>&1 || { tail -3 build/mutants/proof_$*.log; exit 1; }
+	@grep "Verdict" build/mutants/proof_$*.log
+
+check-mutant-proofs: $(foreach item,$(MUTANT_PROOFS),mutant-proof-$(firstword $(subst :, ,$(item))))
+
+.PHONY: check-mutant-proofs
