@@ -53,10 +53,14 @@ checks: check-xprop check-latency check-vt
 # an output must fail, as 92 does at its synchronizer:
 #   make mutant-proof-92 MUTANT_PROOFS=92:dmt_sync
 MUTANT_PROOFS = 1:dmt_reset_sync 8:dmt_engine 20:dmt_engine 94:dmt_engine 109:dmt_engine
+# The engine is compared after 16 cycles of both resets, which pass the synchronizers and
+# flush the front end, and its datapath registers, which have no reset, may hold any value
+# after it. The front end's reset of 12 cycles serves the same purpose.
 mutant_clocks_dmt_engine = 'clk', 'ring_clk'
 mutant_constants_dmt_engine = scan_en: 0
 mutant_reset_dmt_engine = rst_n: 0, ring_rst_n: 0
 mutant_reset_cycles_dmt_engine = 16
+mutant_unset_dmt_engine = chosen_after_reset
 mutant_clocks_dmt_frontend = 'clk'
 mutant_constants_dmt_frontend = scan_en: 0
 mutant_reset_dmt_frontend = rst_sync_n: 0
@@ -70,7 +74,7 @@ mutant_proof = env $(call level_env,dmt_engine) ADDITIONAL_LEFS="$(dmt_engine_SY
     LIBS="$(SLOW_LIB_FILES) $(dmt_engine_SYNTH_LIBS)" SDC=$(dmt_engine_SDC) THREADS=$(THREADS) \
     CLOCKS="$(mutant_clocks_$(2))" CONSTANTS="$(mutant_constants_$(2))" \
     RESET="$(mutant_reset_$(2))" RESET_CYCLES=$(or $(mutant_reset_cycles_$(2)),4) \
-    MODE=$(if $(mutant_reset_$(2)),reset,replace) \
+    MODE=$(if $(mutant_reset_$(2)),reset,replace) UNSET=$(mutant_unset_$(2)) \
     tools/mutant_proof.sh $(2) tests/cases/mutants/$(1).patch build/mutants/proof_$(1)
 
 mutant-proof-%: build/.ready

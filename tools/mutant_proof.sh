@@ -39,6 +39,7 @@ liberty_files: [${libraries%, }]
 mode: ${MODE:-replace}
 $reset
 reset_cycles: ${RESET_CYCLES:-4}
+${UNSET:+unset_registers: $UNSET}
 golden_x: free
 coarse_cells: true
 clock: [${CLOCKS:-'clk'}]
