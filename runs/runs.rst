@@ -301,6 +301,26 @@ stage was not reached.
      - \-
      - 0
      - 4,952
+   * - `mutants`_
+     - dmt_engine (bench of this change, release netlists)
+     - bench, coverage, gatesim; mutants 28 of 30 and 18 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `mutants`_
+     - dmt_tx (same bench as the release)
+     - bench, coverage; mutants 28 of 30 and 20 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -317,3 +337,4 @@ stage was not reached.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _release: release.rst
+.. _mutants: mutants.rst
