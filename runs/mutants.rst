@@ -118,7 +118,7 @@ mutant, module              verdict         from the report
 8, dmt_engine               INCONCLUSIVE    the same, after the reset with the datapath
                                             free, 592 s of 600
 109, dmt_engine             INCONCLUSIVE    the same, 552 s of 600
-94, dmt_engine              PROOF94
+94, dmt_engine              INCONCLUSIVE    the same, 572 s of 600
 ==========================  ==============  ============================================
 
 Survivor 1 is proved. 92 is the bad input that shows the proof failing on a mutant that
