@@ -49,8 +49,8 @@ checks: check-xprop check-latency check-vt
 
 # MUTANT PROOFS
 # Survivors of the mutants check that change no output are proved equal to the RTL, each
-# from its patch in tests/cases/mutants/ and at the module named here. A mutant that changes
-# an output must fail, as 92 does at its synchronizer:
+# from its patch tests/cases/mutant_N.patch and at the module named here. A mutant that
+# changes an output must fail, as 92 does at its synchronizer:
 #   make mutant-proof-92 MUTANT_PROOFS=92:dmt_sync
 MUTANT_PROOFS = 1:dmt_reset_sync 8:dmt_engine 20:dmt_engine 94:dmt_engine 109:dmt_engine
 # The engine is compared after 16 cycles of both resets, which pass the synchronizers and
@@ -75,7 +75,7 @@ mutant_proof = env $(call level_env,dmt_engine) ADDITIONAL_LEFS="$(dmt_engine_SY
     CLOCKS="$(mutant_clocks_$(2))" CONSTANTS="$(mutant_constants_$(2))" \
     RESET="$(mutant_reset_$(2))" RESET_CYCLES=$(or $(mutant_reset_cycles_$(2)),4) \
     MODE=$(if $(mutant_reset_$(2)),reset,replace) UNSET=$(mutant_unset_$(2)) \
-    tools/mutant_proof.sh $(2) tests/cases/mutants/$(1).patch build/mutants/proof_$(1)
+    tools/mutant_proof.sh $(2) tests/cases/mutant_$(1).patch build/mutants/proof_$(1)
 
 mutant-proof-%: build/.ready
 	@echo "mutant proof: $* (build/mutants/proof_$*.log)"
