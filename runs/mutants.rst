@@ -2,12 +2,12 @@ Surviving mutants: runs, a better test and proofs
 =================================================
 
 Release 1.0's mutants checks left five survivors at the engine (1, 8, 92, 94, 109) and two
-at the top (15 in hi0's ``table_busy_ahead``, 20 in hi1's pre-emphasis zero flag). For
-each we repeated its runs on the check's own mutated netlist, with every change of an
-output port printed, and compared the trace with the one of the same run without a mutant.
-The runs used the check's all-ones start. None of the seven changed a port in any run of its
-bench (10 engine runs, 11 top runs), so each was then worked out from the RTL and the check's
-netlist, which does not always match the check's one-line description.
+at the top (15 in hi0's ``table_busy_ahead``, 20 in hi1's pre-emphasis zero flag). For each
+we repeated its runs on the check's own mutated netlist, with every change of an output port
+printed, and compared the trace with the one of the same run without a mutant. The runs used
+the check's all-ones start. None of the seven changed a port in any run of the release's
+bench (10 engine runs, 11 top runs), so each was then worked out from the RTL and the
+check's netlist, which does not always match the check's one-line description.
 
 What each survivor changes
 --------------------------
@@ -98,8 +98,8 @@ the synchronizers' edge counts from the RTL, so we wrote none and list 15 as a s
 Proofs
 ------
 
-``tools/mutant_proof.sh`` applies a survivor's patch (``tests/cases/mutants/``) to a copy
-of the RTL, synthesizes the copy and proves it against the unchanged RTL with the
+``tools/mutant_proof.sh`` applies a survivor's patch (``tests/cases/mutant_N.patch``) to a
+copy of the RTL, synthesizes the copy and proves it against the unchanged RTL with the
 equivalence tool (``make mutant-proof-N``, settings in ``tools/checks.mk``). The engine is
 compared after 16 cycles of both resets, with the registers that no reset sets (the
 datapath's) free to take any value after it.
@@ -135,7 +135,7 @@ Runs and figures
 All from the worktree of this change, with the netlists of run ``release`` copied into the
 build folder for the gate-level runs. Each run had its own output folder under
 ``build/signoff/`` (``bench_engine``, ``mutants_dmt_engine``, ``gatesim_engine``,
-``mutants_dmt_tx``, ``bench_dmt_tx``).
+``mutants_dmt_tx``, ``bench_dmt_tx``, ``bench_engine_eco``).
 
 =============================================================  ==================================
 command                                                        result
@@ -147,6 +147,8 @@ command                                                        result
 ``signoff run signoff/dmt_tx.toml --only mutants``             28 of 30 and 20 of 20, 780 s
 ``signoff run signoff/dmt_tx.toml --only bench,coverage``      bench 15 of 15, lines 99.30%,
                                                                branches 98.31%
+``signoff run signoff/dmt_engine_eco.toml --only bench``       bench 15 of 15, on the late
+                                                               change's copy of the bench
 =============================================================  ==================================
 
 ==========================  =================  =================
@@ -166,8 +168,13 @@ has the verdict it had in the release. At gate level the mismatch run found entr
 wrong parity from the ones start and from two of the three random starts, and with a right
 one from the third, on both netlists.
 
-What was not done
------------------
+What failed or was not done
+---------------------------
+
+* The patches first stood in a folder of their own under ``tests/cases``, and ``make
+  eco-source`` failed on it (``sha256sum: tests/cases/mutants: Is a directory``), since the
+  late change's copy takes every entry there. They are plain files now, and the copy and its
+  bench pass.
 
 * The top's bench is unchanged. Neither of its survivors has a test written from the
   specification: 15 for the reason above, 20 because no port shows it.
