@@ -112,8 +112,9 @@ mutant, module              verdict         from the report
 20, dmt_frontend            NOT-EQUIVALENT  differs at pt_data[0] in frame 42, after a
                                             reset of 12 cycles
 20, dmt_engine              INCONCLUSIVE    no relation between the registers found:
-                                            from any power-up state (721 s), after the
-                                            reset (859 s) and after the reset with the
+                                            from any power-up state and without
+                                            synthesis's hints (721 s), after the reset
+                                            (859 s) and after the reset with the
                                             datapath free (577 s of 600)
 8, dmt_engine               INCONCLUSIVE    the same, after the reset with the datapath
                                             free, 592 s of 600
@@ -122,12 +123,12 @@ mutant, module              verdict         from the report
 ==========================  ==============  ============================================
 
 Survivor 1 is proved. 92 is the bad input that shows the proof failing on a mutant that
-changes an output. The front end's own outputs do differ under mutant 20: with the zero flag
-stuck, ``pt_data`` carries the datapath's earlier values in cycles where ``pt_valid`` is low,
-which the module's boundary counts and the engine never takes in. At the engine the search
-found no relation between the two designs' registers within its budget, so 20 stays a
-survivor, as do 8, 94 and 109, with the reasons in the table above. Undecided proofs are
-not passes, and ``make check-mutant-proofs`` fails on them.
+changes an output. The front end's own outputs do differ under mutant 20: in the proof's
+trace ``pt_data`` differs in cycles where ``rst_sync_n`` and ``pt_valid`` are low, which the
+module's boundary counts and the engine's pairing control never takes in. At the engine the
+search found no relation between the two designs' registers within its budget, so 20 stays a
+survivor, as do 8, 94 and 109, with the reasons in the table above. Undecided proofs are not
+passes, and ``make check-mutant-proofs`` fails on them.
 
 Runs and figures
 ----------------
