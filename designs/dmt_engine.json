@@ -90,7 +90,8 @@
       "+test=reset_main",
       "+test=reset_ring",
       "+test=backpressure",
-      "+test=test_mode_reset"
+      "+test=test_mode_reset",
+      "+test=steady_workload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1429,6 +1429,122 @@ module dmt_engine_tb;
                      what, cycle - rise_edge, expected, test_mode));
   endtask
 
+  // STEADY WORKLOAD
+  // The top's low subband at typical loading: its table set, its 16 payloads and one symbol a
+  // frame on the link, 24 beats back to back and then 12 idle cycles, as the splitter feeds
+  // one engine of four. That table set repeats most fields from one entry to the next, so it
+  // loads in the fewest ring frames.
+  localparam int T_LANE = 8;
+  localparam int P_LANE = 32;
+  localparam int LANE_PAYLOADS = 16;
+  localparam int STEADY_SYMBOLS = 1000;
+  localparam int STEADY_SETTLE = 2;     // output symbols before the window opens
+  localparam int STEADY_FRAMES = STEADY_SYMBOLS - 8;
+
+  bit steady_counting = 1'b0;
+  longint steady_cycles = 0;
+  longint steady_valid = 0;
+  longint steady_taken = 0;
+  longint steady_sofs = 0;
+  longint last_sof_edge = -1;
+
+  always @(posedge clk) begin
+    if (smp_sof === 1'b1) last_sof_edge = cycle;
+    if (steady_counting) begin
+      steady_cycles = steady_cycles + 1;
+      if (lnk_valid === 1'b1) steady_valid = steady_valid + 1;
+      if (lnk_valid === 1'b1 && lnk_ready === 1'b1) steady_taken = steady_taken + 1;
+      if (smp_sof === 1'b1) steady_sofs = steady_sofs + 1;
+    end
+  end
+
+  // Entries go back to back, with TAB_DATA0 and TAB_DATA1 sent only where they change. A read
+  // of TAB_CMD as late behind the last command as the next command could come must find it
+  // neither busy nor refused.
+  task automatic stream_table(input int table_set);
+    logic [22:0] entry;
+    logic [15:0] data0;
+    logic [15:0] data1;
+    logic [15:0] held0;
+    logic [15:0] held1;
+    logic [15:0] data;
+    int frame_number;
+    held0 = 16'hffff;
+    held1 = 16'hffff;
+    for (int k = 0; k < 128; k++) begin
+      entry = table_mem[table_set * 128 + k];
+      data0 = data0_of(entry);
+      data1 = {7'b0000000, entry[21:13]};
+      if (data0 != held0) host.post(4'd1, 4'd0, TAB_DATA0, data0, frame_number);
+      if (data1 != held1) host.post(4'd1, 4'd0, TAB_DATA1, data1, frame_number);
+      held0 = data0;
+      held1 = data1;
+      host.post(4'd1, 4'd0, TAB_ADDR, 16'(k), frame_number);
+      host.post(4'd1, 4'd0, TAB_CMD, 16'h0001, frame_number);
+    end
+    host.gap(4);
+    read(TAB_CMD, data);
+    if (data[1:0] !== 2'b00) fail($sformatf("TAB_CMD reads %h behind the last entry", data));
+    table_states.delete();
+    table_states.push_back(table_set);
+    tables_done = 0;
+    tables_issued = 0;
+  endtask
+
+  task automatic test_steady_workload();
+    longint first;
+    realtime window_start;
+    realtime window_end;
+    stream_table(T_LANE);
+    write_coefs(C_A);
+    frame(F_NONE, 1'b1);
+    if (trace) $display("TRACE %0d configured", cycle);
+
+    // Each symbol is queued at the start of the frame before its own, and must be complete
+    // when its frame starts.
+    start_waits = 1'b0;
+    while (grid_edge <= cycle + 2 * FRAME) grid_edge = grid_edge + FRAME;
+    first = grid_edge;
+    fork
+      frames(F_START, STEADY_SYMBOLS);
+      for (int index = 0; index < STEADY_SYMBOLS; index++) begin
+        while (cycle < first + (index - 1) * FRAME) @(posedge clk);
+        #(DRIVE / 2);
+        link_queue.push_back(P_LANE + index % LANE_PAYLOADS);
+      end
+      begin
+        wait (symbols_out >= STEADY_SETTLE);
+        do begin
+          @(posedge clk);
+          #(DRIVE);
+        end while (last_sof_edge != cycle);
+        window_start = $realtime - DRIVE;
+        steady_counting = 1'b1;
+        repeat (STEADY_FRAMES * FRAME) @(posedge clk);
+        #(DRIVE);
+        steady_counting = 1'b0;
+        window_end = $realtime - DRIVE;
+        if (last_sof_edge != cycle) fail("the steady window does not end on a frame");
+      end
+    join
+    flush_output();
+    expect_status(16'h0000, "STATUS after the steady workload");
+    if (symbols_out != STEADY_SYMBOLS)
+      fail($sformatf("%0d symbols came out, %0d expected", symbols_out, STEADY_SYMBOLS));
+    if (steady_sofs != STEADY_FRAMES)
+      fail($sformatf("%0d symbols in a window of %0d frames", steady_sofs, STEADY_FRAMES));
+    if (steady_taken != 24 * STEADY_FRAMES)
+      fail($sformatf("%0d beats taken in a window of %0d frames", steady_taken, STEADY_FRAMES));
+
+    $display("FIGURE power_start_ns %0.1f", window_start);
+    $display("FIGURE power_end_ns %0.1f", window_end);
+    $display("NOTE steady window %0.1f to %0.1f ns, %0d cycles", window_start, window_end,
+             steady_cycles);
+    $display("NOTE lnk_valid high %0.2f%%, beats taken %0.2f%%, %0d symbols out",
+             100.0 * real'(steady_valid) / real'(steady_cycles),
+             100.0 * real'(steady_taken) / real'(steady_cycles), steady_sofs);
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "typical";
@@ -1443,6 +1559,7 @@ module dmt_engine_tb;
       "tables": test_tables();
       "mismatch": test_mismatch();
       "reset_main": test_reset_main();
+      "steady_workload": test_steady_workload();
       "reset_ring": test_reset_ring();
       "backpressure": test_backpressure();
       "test_mode_reset": test_test_mode_reset();
