@@ -101,7 +101,8 @@
       "+test=zero_subband",
       "+test=config_stopped",
       "+test=reset_bs_valid",
-      "+test=test_mode_reset"
+      "+test=test_mode_reset",
+      "+test=steady_workload"
     ],
     "timescale": "1ns/1ps"
   },

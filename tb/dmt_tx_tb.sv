@@ -1571,6 +1571,88 @@ module dmt_tx_tb;
     host.expect_read(HI3, ENGINE_INFO, 16'hffff, 16'(TAPS), {what, ": hi3 INFO after ring_rst_n"});
   endtask
 
+  // STEADY WORKLOAD
+  // The encoder offers two words every three cycles, 2 x 750 bits every 9 cycles, from the
+  // start command on, so the lane runs at the typical rate with no backlog behind the
+  // splitter and every engine busy.
+  localparam int STEADY_ROUNDS = 1000;
+  localparam int STEADY_SETTLE = 24;    // real symbols before the window opens
+
+  bit pace_on = 1'b0;
+  longint pace_edge = 0;
+  longint pace_words = 0;
+  bit steady_counting = 1'b0;
+  longint steady_cycles = 0;
+  longint steady_offered = 0;
+  longint steady_taken = 0;
+  longint steady_dac_valid = 0;
+
+  // A word may go at the next edge only while that keeps within the rate.
+  always @(posedge clk) begin
+    if (pace_on) begin
+      #(DRIVE / 2);
+      if (3 * (words_taken - pace_words + 1) > 2 * (cycle + 1 - pace_edge))
+        enc_gap_until = cycle + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (steady_counting) begin
+      steady_cycles = steady_cycles + 1;
+      if (bs_valid === 1'b1) steady_offered = steady_offered + 1;
+      if (bs_valid === 1'b1 && bs_ready === 1'b1) steady_taken = steady_taken + 1;
+      if (dac_valid === 1'b1) steady_dac_valid = steady_dac_valid + 1;
+    end
+  end
+
+  task automatic test_steady_workload();
+    realtime window_start;
+    realtime window_end;
+    longint window_sofs;
+    enc_gap_until = 64'h7fff_ffff_ffff_ffff;
+    configure(S_TYP, C_A);
+    start_lane();
+    pace_edge = cycle;
+    pace_words = words_taken;
+    pace_on = 1'b1;
+    enc_gap_until = -1;
+
+    // whole rounds from one slot 0 symbol to another
+    wait (real_out >= STEADY_SETTLE);
+    do begin
+      @(posedge clk);
+      #(DRIVE);
+    end while (sof_edge[0] != cycle);
+    window_start = $realtime - DRIVE;
+    window_sofs = sof_count;
+    steady_counting = 1'b1;
+    repeat (STEADY_ROUNDS * FRAME) @(posedge clk);
+    #(DRIVE);
+    steady_counting = 1'b0;
+    window_end = $realtime - DRIVE;
+    window_sofs = sof_count - window_sofs;
+    if (sof_edge[0] != cycle) fail("the steady window does not end on a round");
+
+    $display("FIGURE power_start_ns %0.1f", window_start);
+    $display("FIGURE power_end_ns %0.1f", window_end);
+    $display("FIGURE symbol_cycles %0.1f", real'(STEADY_ROUNDS * FRAME) / real'(window_sofs));
+    $display("FIGURE raw_gbps %0.1f", real'(steady_taken) / 3.0 * TYPICAL_BITS
+             / real'(STEADY_ROUNDS * FRAME) * 1.35);
+    $display("NOTE steady window %0.1f to %0.1f ns, %0d cycles, %0d words taken", window_start,
+             window_end, steady_cycles, steady_taken);
+    $display("NOTE bs_valid high %0.2f%%, words taken %0.2f%%, dac_valid high %0.2f%%",
+             100.0 * real'(steady_offered) / real'(steady_cycles),
+             100.0 * real'(steady_taken) / real'(steady_cycles),
+             100.0 * real'(steady_dac_valid) / real'(steady_cycles));
+    if (steady_dac_valid != steady_cycles) fail("dac_valid low inside the steady window");
+    if (window_sofs != 4 * STEADY_ROUNDS)
+      fail($sformatf("%0d symbols in a window of %0d rounds", window_sofs, STEADY_ROUNDS));
+    rounds(4);
+    stop_lane();
+    pace_on = 1'b0;
+    expect_status(16'h0000, "STATUS after the steady workload");
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1583,6 +1665,7 @@ module dmt_tx_tb;
       "stop_restart": test_stop_restart();
       "reset_main": test_reset_main();
       "reset_ring": test_reset_ring();
+      "steady_workload": test_steady_workload();
       "wps_refused": test_wps_refused();
       "coef_change": test_coef_change();
       "zero_subband": test_zero_subband();
