@@ -139,3 +139,10 @@ reason = "the coefficient shadows, held from a coefficient request until its ack
 scheme = "qualified"
 from = ["u_tables.read_entry"]
 reason = "a table read's result, held by the main domain until the next command, taken by the ring node only after the acknowledge toggle's synchronizer"
+
+# POWER
+# Steady traffic only: whole frames with the link and every stage busy
+[power]
+workload = "test=steady_workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

@@ -97,3 +97,10 @@ name = ["bs_*", "dac_*", "ring_in*", "ring_out*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# POWER
+# Steady traffic only: whole rounds at the typical rate with all eight engines busy
+[power]
+workload = "test=steady_workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
