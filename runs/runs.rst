@@ -302,6 +302,27 @@ stage was not reached.
      - 0
      - 4,952
 
+   * - `power-workload`_
+     - dmt_engine (release layout, power on the steady workload)
+     - whole sign-off, FAIL on record alone
+     - 71,483
+     - +19.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `power-workload`_
+     - dmt_tx (release layout, engines at 108.0 mW)
+     - sign-off bench, power and ir
+     - 24,988
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,952
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
@@ -317,3 +338,4 @@ stage was not reached.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _release: release.rst
+.. _power-workload: power-workload.rst
