@@ -128,8 +128,8 @@ rows, to 323.46 um) and the VSS rows at 15.66 um plus multiples of 32.4 um (elev
 339.66 um), so that each engine's middle row lies halfway between a VDD and a VSS row. A chip
 grid that feeds the block less densely, or with its rows moved along the straps, can raise
 the drop in the top above its share (see the specification's Top grid section).
-The check uses the workload run's activity and 2 mW for each SRAM, so its figures are
-estimates.
+The check uses the activity of the steady workload runs, in which the lane carries 225 Gb/s
+with every engine busy, and 2 mW for each SRAM, so its figures are estimates.
 
 The feed points are generated from the layout into the top's sign-off configuration
 (``scripts/chip_feed.py``), and ``make feed-points`` fails when they no longer match it.

@@ -668,9 +668,9 @@ Power and IR
 Top grid
 --------
 
-The top's grid is sized from its 1.5% share, 10.5 mV a rail. Each engine draws 58.8 mW on
-the workload (run signoff-runs), 84 mA a rail, and the eight together 97% of the block's
-current. The chip's grid feeds the block's M9 straps where it crosses them, at points at
+The top's grid is sized from its 1.5% share, 10.5 mV a rail. It was sized for engines of
+58.8 mW, 84 mA a rail, the power of the bench run then used (run signoff-runs), with the
+eight together 97% of the block's current. The chip's grid feeds the block's M9 straps where it crosses them, at points at
 most 40 um apart on every strap, and its VDD and VSS straps alternate. The top's IR check
 takes these points as ideal sources, and it draws each engine's whole current from the
 middle row of the engine's M5 pins, while in silicon an engine draws it along the whole
@@ -736,6 +736,14 @@ wider, and the grid alone, with the engines at 58.8 mW and the top's cells left 
 routed top read 0.80% and 0.85% (run closure). With M7 half as dense it read 0.98%
 and 0.97%, and with the rows 38.16 um apart and not aligned to the engines 1.00% and
 1.16% (run top-grid). The sign-off figures are in the runs table.
+
+That bench run was mostly configuration and idle time. On the steady workload, with the
+lane at 225 Gb/s and every engine busy (run power-workload), an engine draws 108.0 mW,
+154 mA a rail, and the eight together 96% of the block's 897 mW. The hand sum above then
+comes to 15.2 mV (2.2%), and the sign-off's ir check read 1.48% on VDD and 1.51% on VSS,
+over the share. M9 straps 2.4 um wide, with the same 2.7 um between VDD and VSS, would take
+the M9 term from 5.5 to 3.7 mV and the check to about 1.33%, an estimate that the grid
+has not yet been built with.
 
 Over each engine the M6 pairs block about 550 of its 2,362 M6 tracks and the M7 straps about
 1,260 of its 2,356 M7 tracks, with their spacing, which leaves about 1,800 and 1,100. The links
