@@ -742,8 +742,9 @@ lane at 225 Gb/s and every engine busy (run power-workload), an engine draws 108
 154 mA a rail, and the eight together 96% of the block's 897 mW. The hand sum above then
 comes to 15.2 mV (2.2%), and the sign-off's ir check read 1.48% on VDD and 1.51% on VSS,
 over the share. M9 straps 2.4 um wide, with the same 2.7 um between VDD and VSS, would take
-the M9 term from 5.5 to 3.7 mV and the check to about 1.33%, an estimate that the grid
-has not yet been built with.
+the M9 term from 5.5 to 3.7 mV and the check to about 1.33% by hand. A trial on a copy of
+the routed top with only its M9 straps widened read 1.25% and 1.26%. The grid has not yet
+been built with them.
 
 Over each engine the M6 pairs block about 550 of its 2,362 M6 tracks and the M7 straps about
 1,260 of its 2,356 M7 tracks, with their spacing, which leaves about 1,800 and 1,100. The links

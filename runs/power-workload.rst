@@ -59,8 +59,9 @@ Power by class
 --------------
 
 From the sign-off's power figures, at TT with the 2 mW estimate added to each SRAM, so
-these are estimates. SRAM is the macros' power, of which 10 mW an engine is the estimate;
-at the top it is the eight engines, each counted with its own run.
+these are estimates. SRAM is the macros' power, of which 10 mW an engine is the estimate.
+At the top it is the eight engines at their own run's power, taken from that run at the
+release and given as ``macro_mw`` in the steady run (see Runs).
 
 =====================  ===========  ===========  ===========  ===========
 class (mW)             engine,      engine,      top,         top,
@@ -75,10 +76,11 @@ of it leakage          0.78         0.74         0.11         0.09
 power window           17,786 ns    26,427 ns    9,376 ns     26,640 ns
 =====================  ===========  ===========  ===========  ===========
 
-The SRAMs' Liberty power hardly depends on the traffic. The flops and the combinational
-cells take almost all of the rise: the transform, the pre-emphasis products and the
-stitching filter switch in every cycle of a busy frame, where the typical run left them
-idle for all but 10 symbols.
+The SRAMs' Liberty power hardly depends on the traffic. By instance (``power/instances.tsv``
+of each run, the SRAMs' estimate left out) the transform takes most of the rise, from 8.1
+to 42.2 mW, then the back end with the stitching filter from 2.8 to 8.7 mW and the front
+end with the mapper and pre-emphasis from 1.8 to 4.1 mW. The typical run left them idle for
+all but its 10 symbols.
 
 IR
 --
@@ -101,7 +103,7 @@ The engine's worst points moved from the SRAMs to the transform's clock buffers:
 The engine's check is fed at the top's 1,000 M6 crossings a rail, so its drop stays local
 and rose little with the current.
 
-The top misses its share on VSS, and VDD is 0.02 points short of it::
+The top misses its share on VSS, and VDD passes by 0.02 points::
 
    PASS  power        4 of 4 items passed, 290 s
          note: activity is counted from 8239.5 to 34879.5 ns of the run's 35535.9
@@ -153,7 +155,19 @@ feed rows. We propose M9 straps 2.4 um wide in place of 1.6, with VDD and VSS st
 apart at 5.4 um a net, which leaves 0.3 um between them against M9's 0.04 um spacing. That
 takes 1.8 mV off the hand sum. The check has read 0.69 times the hand sum on this grid, so
 the top should read about 9.3 mV (1.33%) on VSS and 9.1 mV on VDD, and the worst SRAM about
-11.5 mV (1.65%). These are estimates by hand and are to be confirmed by the top's ir check.
+11.5 mV (1.65%).
+
+As a trial, not a layout, we widened the 247 M9 straps of a copy of the routed top's DEF from
+1.6 to 2.4 um, with the V8 arrays left as they were, and ran the top's power and ir on it
+(``build/power/dmt_tx_m9.toml``, run ``tx_m9_trial``)::
+
+   drop/VDD 1.2523 % (at most 1.5), 8.77 mV at u_engine_lo2 (421.151, 250.56)
+   drop/VSS 1.2627 % (at most 1.5), 8.84 mV at u_engine_hi0 (96.199, 88.56)
+   SRAM IR PASS: 40 SRAMs on 2 rails, worst VDD 11.080 mV (1.583%) at u_engine_lo2 u_tables.g_ram[1].u_ram.u_ram, limit 14.00 mV
+
+That is better than the hand estimate, since the wider straps also spread the current
+between the feed points. The trial's ir check also failed its pending row, as it should
+where nothing fails under it. The trial says nothing of DRC or LVS of the wider straps.
 
 The change is the M9 line of the top's grid script (``add_pdn_stripe -layer M9 -width 2.4
 -spacing [expr {$pitch / 4 - 2.4}]``). M9 carries no signal and no cell, and the feed points
@@ -178,6 +192,8 @@ root:
    signoff run signoff/dmt_engine.toml -j 3
    signoff run build/power/dmt_tx.toml -j 3 --only bench,power,ir --out build/signoff/dmt_tx
    python3 scripts/sram_ir.py build/signoff/dmt_engine build/signoff/dmt_tx
+   signoff run build/power/dmt_tx_m9.toml -j 3 --only power,ir --out build/signoff/tx_m9_trial
+   python3 scripts/sram_ir.py build/signoff/dmt_engine build/signoff/tx_m9_trial
 
 The top's run takes each engine's power from the engine's whole run in
 ``build/signoff/dmt_engine/report.json``, and only from one that passed. A first top run
@@ -199,7 +215,8 @@ survivors), gatesim and coverage pass with the new run among the bench's. A whol
 run made with ``--record``, as ``make signoff`` makes it for a release, writes the new
 figures. To count the engines without that, the top's run used a copy of its
 configuration under the build folder that adds ``macro_mw.dmt_engine = 108.01``, the
-engine's figure, to ``[power]``, which is not committed.
+engine's figure, to ``[power]``. The trial's configuration is a copy of that one with
+``files.def`` on the widened DEF. Neither is committed.
 
 What was not run
 ----------------
