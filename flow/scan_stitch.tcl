@@ -112,7 +112,10 @@ proc clock_gate {inst} {
 # A band's flops, one clock gate's branch after another from west to east.
 # Within a branch the chain snakes through stripes of SCAN_STRIPE um from
 # south to north, so that neighbours on the chain share a leaf of the tree.
-proc gate_order {flops} {
+# Each step from a stripe into one that runs the same way crosses the branch
+# back, and its length goes into the list named by returns.
+proc gate_order {flops returns} {
+    upvar $returns jumps
     set stripe [dbu $::env(SCAN_STRIPE)]
     set bottom [lindex [lsort -integer -index 2 $flops] 0 2]
     set branches {}
@@ -131,9 +134,15 @@ proc gate_order {flops} {
             lassign $flop inst x y
             dict lappend rows [expr {($y - $bottom) / $stripe}] [list $inst $x]
         }
+        set last ""
         foreach row [lsort -integer [dict keys $rows]] {
             set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
-            foreach flop [lsort -integer $direction -index 1 [dict get $rows $row]] {
+            set members [lsort -integer $direction -index 1 [dict get $rows $row]]
+            if {$direction eq $last} {
+                lappend jumps [distance [lindex $order end] [lindex $members 0 0]]
+            }
+            set last $direction
+            foreach flop $members {
                 lappend order [lindex $flop 0]
             }
         }
@@ -144,6 +153,13 @@ proc gate_order {flops} {
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Manhattan distance between two cells' centres, in dbu.
+proc distance {from to} {
+    lassign [location $from] x0 y0
+    lassign [location $to] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
 # DOMAINS
@@ -197,6 +213,8 @@ switch $design {
 }
 
 set stitched 0
+set total_wire 0
+set total_returns {}
 foreach clock [lsort -unique [dict values $chains]] {
     set flops {}
     dict for {inst port} $domains {
@@ -216,8 +234,9 @@ foreach clock [lsort -unique [dict values $chains]] {
     for {set band 0} {$band < $bands} {incr band} {
         set first [expr {$band * $count / $bands}]
         set last [expr {($band + 1) * $count / $bands - 1}]
+        set returns {}
         if {[info exists ::env(SCAN_STRIPE)]} {
-            set order [gate_order [lrange $flops $first $last]]
+            set order [gate_order [lrange $flops $first $last] returns]
         } else {
             set order [lmap flop [lsort -integer -index 1 [lrange $flops $first $last]] {lindex $flop 0}]
         }
@@ -239,10 +258,22 @@ foreach clock [lsort -unique [dict values $chains]] {
             $bterm disconnect
         }
         $bterm connect $previous
-        puts "scan_stitch: chain $index on $clock, [llength $order] flops"
+
+        # Chain wire, from each flop to the next
+        set wire 0
+        foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+            incr wire [distance $from $to]
+        }
+        set back [tcl::mathop::+ 0 {*}$returns]
+        puts [format "scan_stitch: chain %d on %s, %d flops, %.1f um flop to flop, %d returns of %.1f um" \
+            $index $clock [llength $order] [microns $wire] [llength $returns] [microns $back]]
         incr stitched [llength $order]
+        incr total_wire $wire
+        lappend total_returns {*}$returns
     }
 }
+puts [format "scan_stitch: %d flops, %.1f um flop to flop, %d returns of %.1f um" $stitched \
+    [microns $total_wire] [llength $total_returns] [microns [tcl::mathop::+ 0 {*}$total_returns]]]
 
 # The buffers and tie cells that drove the scan outputs are left unread.
 proc sweep_unread {} {
