@@ -69,21 +69,6 @@ proc output_net {inst} {
     return $net
 }
 
-# A first synchronizer stage takes D straight from a register of another clock.
-proc is_first_stage {inst domains} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [dict exists $domains $driver]} {
-            return [expr {[dict get $domains $driver] ne [dict get $domains $inst]}]
-        }
-    }
-    return 0
-}
-
 # The clock gate whose branch a register hangs on, or "" on the free tree.
 proc clock_gate {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -170,6 +155,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SYNCHRONIZERS
+# Every instance of the two-flop synchronizer (dmt_sync) is named u_*_sync and
+# keeps its flops in one register, stage, a word a stage; the database escapes
+# the brackets of their names. A first stage may be metastable, so on a chain
+# it must drive its own second stage and nothing else: each bit's stages go on
+# the chain together and in order, placed where the first stage is. The reset
+# synchronizers match the name too, but their flops have no scan twin and are
+# not in the domains.
+set synchronizers {}
+dict for {inst port} $domains {
+    if {[regexp {^((?:.*\.)?u_\w+_sync)\.stage\\?\[(\d+)\\?\]((?:\\?\[\d+\\?\])?)(?:\$.*)?$} [$inst getName] -> wrapper stage bit]} {
+        dict set synchronizers $wrapper$bit $stage $inst
+    }
+}
+set later_stages {}
+set followers {}
+dict for {name stages} $synchronizers {
+    set indexes [lsort -integer [dict keys $stages]]
+    if {[llength $indexes] < 2 || [lindex $indexes 0] != 0 || [lindex $indexes end] != [llength $indexes] - 1} {
+        error "scan_stitch: $name has scan flops in stages $indexes"
+    }
+    set first [dict get $stages 0]
+    set rest [lmap stage [lrange $indexes 1 end] {dict get $stages $stage}]
+    foreach inst $rest {
+        if {[dict get $domains $inst] ne [dict get $domains $first]} {
+            error "scan_stitch: $name has stages on two clocks"
+        }
+        dict set later_stages $inst 1
+    }
+    dict set followers $first $rest
+}
+if {![dict size $followers]} {
+    error "scan_stitch: no synchronizer among the scan flops"
+}
+puts "scan_stitch: [dict size $followers] synchronizer bits, [expr {[dict size $followers] + [dict size $later_stages]}] flops"
+
 # CHAINS
 # Each clock's flops are cut into bands of equal count from south to north, one
 # band a chain, and each chain runs west to east through its band, or with
@@ -218,7 +239,7 @@ set total_returns {}
 foreach clock [lsort -unique [dict values $chains]] {
     set flops {}
     dict for {inst port} $domains {
-        if {$port eq $clock} {
+        if {$port eq $clock && ![dict exists $later_stages $inst]} {
             lappend flops [list $inst {*}[location $inst]]
         }
     }
@@ -240,12 +261,47 @@ foreach clock [lsort -unique [dict values $chains]] {
         } else {
             set order [lmap flop [lsort -integer -index 1 [lrange $flops $first $last]] {lindex $flop 0}]
         }
-        if {[llength $order] > 1 && [is_first_stage [lindex $order end] $domains]} {
-            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-        }
         set index [lindex $indexes $band]
-        set previous [port_net "scan_in\[$index\]"]
+        set chain {}
         foreach inst $order {
+            lappend chain $inst
+            if {[dict exists $followers $inst]} {
+                lappend chain {*}[dict get $followers $inst]
+            }
+        }
+
+        # For a trial of the guard only, never set by the flow: SCAN_GUARD_TRIAL
+        # names a chain whose first synchronizer gets its first two stages swapped.
+        if {[info exists ::env(SCAN_GUARD_TRIAL)] && $::env(SCAN_GUARD_TRIAL) == $index} {
+            foreach inst $chain {
+                if {[dict exists $followers $inst]} {
+                    set position [lsearch -exact $chain $inst]
+                    set chain [lreplace $chain $position [expr {$position + 1}] \
+                        [lindex $chain [expr {$position + 1}]] $inst]
+                    puts "scan_stitch: trial on chain $index, [$inst getName] after its second stage"
+                    break
+                }
+            }
+        }
+
+        # SYNCHRONIZER GUARD
+        # Each first stage must be followed by the rest of its stages in order.
+        set position 0
+        foreach inst $chain {
+            if {[dict exists $followers $inst]} {
+                set stages [list $inst {*}[dict get $followers $inst]]
+                set found [lrange $chain $position [expr {$position + [llength $stages] - 1}]]
+                if {$found ne $stages} {
+                    set next [lindex $chain [expr {$position + 1}]]
+                    set load [expr {$next eq "" ? "scan_out\[$index\]" : [$next getName]}]
+                    error "scan_stitch: chain $index: first stage [$inst getName] drives $load, not its own stages in order"
+                }
+            }
+            incr position
+        }
+
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $chain {
             set shift_in [$inst findITerm SI]
             $shift_in disconnect
             $shift_in connect $previous
@@ -261,13 +317,13 @@ foreach clock [lsort -unique [dict values $chains]] {
 
         # Chain wire, from each flop to the next
         set wire 0
-        foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
             incr wire [distance $from $to]
         }
         set back [tcl::mathop::+ 0 {*}$returns]
         puts [format "scan_stitch: chain %d on %s, %d flops, %.1f um flop to flop, %d returns of %.1f um" \
-            $index $clock [llength $order] [microns $wire] [llength $returns] [microns $back]]
-        incr stitched [llength $order]
+            $index $clock [llength $chain] [microns $wire] [llength $returns] [microns $back]]
+        incr stitched [llength $chain]
         incr total_wire $wire
         lappend total_returns {*}$returns
     }
