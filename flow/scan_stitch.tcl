@@ -97,8 +97,9 @@ proc clock_gate {inst} {
 # A band's flops, one clock gate's branch after another from west to east.
 # Within a branch the chain snakes through stripes of SCAN_STRIPE um from
 # south to north, so that neighbours on the chain share a leaf of the tree.
-# Each step from a stripe into one that runs the same way crosses the branch
-# back, and its length goes into the list named by returns.
+# The direction turns at every stripe that holds flops, since a branch can
+# leave stripes empty. Each step from a stripe into one that runs the same way
+# crosses the branch back, and its length goes into the list named by returns.
 proc gate_order {flops returns} {
     upvar $returns jumps
     set stripe [dbu $::env(SCAN_STRIPE)]
@@ -120,8 +121,9 @@ proc gate_order {flops returns} {
             dict lappend rows [expr {($y - $bottom) / $stripe}] [list $inst $x]
         }
         set last ""
+        set direction -decreasing
         foreach row [lsort -integer [dict keys $rows]] {
-            set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+            set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
             set members [lsort -integer $direction -index 1 [dict get $rows $row]]
             if {$direction eq $last} {
                 lappend jumps [distance [lindex $order end] [lindex $members 0 0]]
