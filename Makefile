@@ -108,7 +108,7 @@ build/%/route.sum: FORCE build/%/grt.odb
 	$(call content_sum,build/$*/grt.sum flow/route.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $($*_SETTINGS))
 
 build/%/timing_eco.sum: FORCE build/%/route.odb
-	$(call content_sum,build/$*/route.sum flow/extract.tcl flow/timing_eco.tcl $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS) $($*_TIMING_ECO_SETTINGS))
+	$(call content_sum,build/$*/route.sum flow/extract.tcl flow/timing_eco.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS) $($*_TIMING_ECO_SETTINGS))
 
 build/%/finish.sum: FORCE build/%/timing_eco.odb
 	$(call content_sum,build/$*/timing_eco.sum flow/finish.tcl flow/extract.tcl flow/finish_timing.tcl flow/engine_clock_pins.tcl $(wildcard flow/pin_skew_$*.sdc) $(call layout_scripts,$*),$(LAYOUT_VERSION) $(EXTRACTION_VERSION) $($*_SETTINGS))

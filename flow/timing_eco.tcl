@@ -6,6 +6,13 @@ read_extracted route
 report_stage route
 report_clock_insertion route
 
+# SHIFT PIN SKEW
+# A block's shift hold is judged with its pin skew range, as the finish stage
+# checks it, so that a path that the range leaves short gets its delay cells
+# here and not a failed finish.
+source $::env(FLOW_DIR)/engine_clock_pins.tcl
+read_pin_skew_range
+
 # MISSES
 # Every endpoint of either mode below the margin at some corner, with its
 # worst slack there. The margins stand for the new wires, which this session
