@@ -19,6 +19,10 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 
+# A stage of a two-flop synchronizer (dmt_sync, instances u_*_sync): its
+# instance, the stage and the bit.
+SYNC_STAGE = re.compile(r"^\\?((?:.*\.)?u_\w+_sync)\.stage\[(\d+)\]((?:\[\d+\])?)\$")
+
 
 class ChainError(Exception):
     pass
@@ -235,7 +239,26 @@ def scan_index(pin_bit):
     return int(pin_bit[pin_bit.index("[") + 1:-1])
 
 
-def trace_chain(modules, module, start_bit, outputs, on_chain, cache):
+# SYNCHRONIZERS
+# The stage that must follow each synchronizer flop on a chain: every stage but
+# the last drives the next stage of its own bit and nothing else, since a first
+# stage may be metastable.
+def sync_successors(module):
+    stages = {}
+    for instance, (master, _) in module.instances.items():
+        match = SYNC_STAGE.match(instance)
+        if match and SCAN_FLOP.match(master):
+            wrapper, stage, bit = match.groups()
+            stages.setdefault(wrapper + bit, {})[int(stage)] = instance
+    successors = {}
+    for members in stages.values():
+        for stage, instance in members.items():
+            if stage + 1 in members:
+                successors[instance] = members[stage + 1]
+    return successors
+
+
+def trace_chain(modules, module, start_bit, outputs, on_chain, cache, successors):
     """The chain from one scan_in bit: (end, length, inverted, route), or a fault."""
     start = scan_index(start_bit)
     net = module.net(start_bit)
@@ -251,6 +274,9 @@ def trace_chain(modules, module, start_bit, outputs, on_chain, cache):
             places = ", ".join(str(place[1]) for place in found[:4])
             return f"chain {start}: forks after {last} into {places}"
         kind, place, parity = found[0]
+        if last in successors and (kind != "flop" or place != successors[last]):
+            load = place if kind == "flop" else f"scan_out[{place}]" if kind == "port" else ".".join(place)
+            return f"chain {start}: synchronizer stage {last} drives {load}, not {successors[last]}"
         inverted ^= parity
         if kind == "port":
             return place, length, inverted, route
@@ -292,8 +318,9 @@ def trace_module(modules, name, cache):
     on_chain = {}
     chains = {}
     faults = []
+    successors = sync_successors(module)
     for start_bit in sorted(module.ports["scan_in"][1], key=scan_index):
-        chain = trace_chain(modules, module, start_bit, outputs, on_chain, cache)
+        chain = trace_chain(modules, module, start_bit, outputs, on_chain, cache, successors)
         if isinstance(chain, str):
             faults.append(chain)
         elif chain[0] != scan_index(start_bit):
