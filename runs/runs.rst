@@ -301,6 +301,28 @@ stage was not reached.
      - \-
      - 0
      - 4,952
+   * - `scan-stitch`_
+     - dmt_engine (rebuilt from placement: synchronizer stages together, timing ECO with the
+       pin skew range)
+     - GDS and views, sign-off slack and crossings only
+     - 71,483 (synthesized)
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `scan-stitch`_
+     - dmt_tx (rebuilt from floorplan on the new engine views: synchronizer stages together,
+       snake turning at every stripe that holds flops)
+     - GDS, sign-off slack and crossings only
+     - 24,988 (synthesized)
+     - +64.9 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - \-
+     - 0
+     - 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -317,3 +339,4 @@ stage was not reached.
 .. _closure: closure.rst
 .. _eco: eco.rst
 .. _release: release.rst
+.. _scan-stitch: scan-stitch.rst
