@@ -371,12 +371,22 @@ before. Its findings and what was done:
        ends on one in this build, and chain 22 feeds u_status_sync's stage 0 output into
        the next flop's SI, which loads a node that may be metastable.
      - minor
-     - None yet. The guard should find first stages by the synchronizer's instance.
-     - open, listed as a weakness
+     - Each bit of a two-flop synchronizer is stitched as one unit, its stages in order,
+       found by the wrapper's instance (``u_*_sync``, register ``stage``). A guard stops the
+       placement stage on any other order; a trial that swapped two stages of chain 22
+       failed it. The release's chains had the fault on 5 of the top's 8 synchronizer bits
+       (chains 19 and 22 among them) and on all 9 of the engine's, so both levels were
+       rebuilt, and none has it now.
+     - stitcher's guard; the chain trace of the scan shift check, which fails on the
+       release's netlists (run ``scan-stitch``)
    * - 4
      - The chain's snake direction follows the stripe number, so where empty stripes are
        skipped two stripes run the same way and the chain jumps back: 33 such returns,
        7.0 mm of the 46.0 mm of flop-to-flop distance.
      - minor
-     - None yet. The direction should alternate over non-empty stripes.
-     - open, listed as a weakness
+     - The direction turns at every stripe that holds flops. On the release's placement the
+       top's chains then have no returns and 45.3 mm of flop-to-flop wire, against 8
+       returns of 1.47 mm in 46.1 mm by the stitcher's own count (a step into a stripe that
+       runs the same way). The review's 33 returns and 7.0 mm were not reproduced by that
+       count.
+     - stitcher's log of chain wire and returns (run ``scan-stitch``)

@@ -639,11 +639,19 @@ The chains are stitched after the first global placement. In the engine each cha
 a band of flops from south to north and runs through it from west to east. At the top we
 stitch within a gated branch first and by location second. Each band is taken one clock
 gate's branch at a time from west to east, with the free registers as one more branch, and
-within a branch the chain snakes through stripes 4.32 um tall. Neighbours on a gated chain
-then share the tree down to their gate, and close neighbours on the free tree share more
-of it than distant ones, so a shift path sees a short uncommon clock path. Stitched by
-location alone, in bands across the whole die, the top's chains stepped between the
-splitter's banks at almost every flop, and nearly every scan input needed a hold buffer.
+within a branch the chain snakes through stripes 4.32 um tall, turning at every stripe that
+holds flops. Neighbours on a gated chain then share the tree down to their gate, and close
+neighbours on the free tree share more of it than distant ones, so a shift path sees a
+short uncommon clock path. Stitched by location alone, in bands across the whole die, the
+top's chains stepped between the splitter's banks at almost every flop, and nearly every
+scan input needed a hold buffer.
+
+A synchronizer's first stage may be metastable, so its output must load nothing but its
+second stage. At both levels every bit of a two-flop synchronizer (``dmt_sync``) goes on its
+chain as one unit, all stages in order at the place of the first. The stitcher finds them
+by the wrapper's instance and stops the placement stage on any other order, and the scan
+shift check fails a routed chain in which a stage other than the last feeds anything but
+its own next stage.
 
 The Vt mix is LVT and RVT, with SLVT only where slow-corner repair needs it, at most 35% of
 cells.
