@@ -170,12 +170,31 @@ release's chains passed it too. What shows that no chain passes a first stage to
 flop, or ends on one, is the stitcher's guard in each placement stage and the chain trace
 in the scan shift check, which read the same instance names.
 
+Late change on the rebuilt engine
+---------------------------------
+
+The late change's ECO starts from the engine's routed database, so it was made again on
+the rebuilt engine (``make dmt_engine-eco dmt_tx-eco-gds THREADS=4``, 11 minutes)::
+
+   eco_cone: 90 changed registers, 9 added, 516 gates, 338 nets from the database
+   eco: 907 nets rerouted
+   eco: 0 violations left
+   eco: cells added 527, removed 127, resized 0
+   timing_eco: nothing to repair, the routed database goes on unchanged
+
+The release's ECO added 524 and removed 126 (run ``release``), and the change's goal allows
+660 added. The patched engine's flow timing reads +3.01 ps setup at SS and +3.80 ps hold at
+FF, as the rebuilt engine's. ``make dmt_engine-eco-equivalence`` gave EQUIVALENT, and flat
+timing with the patched engine (``make flat-timing`` with the late change's engine,
+``build/checks/flat_eco``) passed with the same figures as above.
+
 Not run
 -------
 
 * The whole sign-off of either level. Only slack and crossings ran, so lvs, drc, ir,
   routing, clocks, electrical, mutants and the rest stand as in run ``release`` for the old
   layouts and are unchecked for these.
-* The late change and the reassembled top (``make dmt_engine-eco dmt_tx-eco-gds``), whose
-  ECO starts from the engine's routed database, which has changed.
+* The late change's sign-off configurations, whose frozen and goals checks count the
+  cells added, removed, resized and moved and the nets rerouted against the signed-off
+  engine; the figures above are the ECO stage's own.
 * The hand-off views and the picture of the rebuilt top.
