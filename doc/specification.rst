@@ -911,9 +911,9 @@ late, one engine reached 77 ps after routing.
 
 The budget is one figure for both corners, since the engine's flow reads it as one source
 latency range on ring_clk against clk, plus or minus 80 ps, which every corner times. The
-range is read into the shift mode for the engine's hold repair after the clock tree and
-after global routing, and for a check on the extracted wires that fails the finish stage
-if any shift hold path is short with it. Paths within one tree get the range back as
+range is read into the shift mode for the engine's hold repair after the clock tree, after
+global routing and in the timing ECO on the routed wires, and for a check on the extracted
+wires that fails the finish stage if any shift hold path is short with it. Paths within one tree get the range back as
 reconvergence credit, so only the paths between the trees, and those from ring_in and the
 ring scan input, carry the extra margin. The committed shift constraints leave the range
 out, because the sign-off takes a source latency on a clock only and not on a port. The
