@@ -304,7 +304,7 @@ stage was not reached.
    * - `scan-stitch`_
      - dmt_engine (rebuilt from placement: synchronizer stages together, timing ECO with the
        pin skew range)
-     - GDS and views, sign-off slack and crossings only
+     - GDS and views, whole sign-off FAIL on record only (setup 15.7 ps below the release's)
      - 71,483 (synthesized)
      - +3.5 (sign-off)
      - 0

@@ -170,6 +170,32 @@ release's chains passed it too. What shows that no chain passes a first stage to
 flop, or ends on one, is the stitcher's guard in each placement stage and the chain trace
 in the scan shift check, which read the same instance names.
 
+Whole sign-off run of the rebuilt engine
+----------------------------------------
+
+With time left, the rebuilt engine went through one whole run, without ``--record`` (31
+minutes on 4 cores)::
+
+   signoff run signoff/dmt_engine.toml -j 4 --out build/signoff/dmt_engine
+
+   PASS  lvs          7 of 7 items passed, 254 s
+   PASS  slack        39 of 39 items passed, 977 s
+   PASS  ir           2 of 2 items passed, 1507 s
+   PASS  drc          3 of 3 items passed, 1660 s
+   PASS  mutants      2 of 2 items passed, 1879 s
+   FAIL  record       14 of 15 items passed, 0 s
+         fail setup_slack_ns: 0.003508, recorded as 0.019173 (within 0.0148)
+   SIGNOFF FAIL dmt_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed, crossings, equivalence and gatesim among them, and
+mutants left the release's survivors (1, 8, 92, 94, 109). The record check holds the main
+figures within 2% of the period of release 1.0's, and the rebuild lost 15.7 ps of setup
+margin against a tolerance of 14.8 ps. The miss stands in ``signoff/pending`` with its
+figure. Either the margin is won back in a rebuild, or a new record is written for the
+release that takes these layouts. The top's sign-off setup slack moved by +60.4 ps and the
+late change's engine's by about -15 ps, so their record checks are expected to fail the
+same way; neither whole run was made.
+
 Late change on the rebuilt engine
 ---------------------------------
 
@@ -191,9 +217,9 @@ timing with the patched engine (``make flat-timing`` with the late change's engi
 Not run
 -------
 
-* The whole sign-off of either level. Only slack and crossings ran, so lvs, drc, ir,
-  routing, clocks, electrical, mutants and the rest stand as in run ``release`` for the old
-  layouts and are unchecked for these.
+* The whole sign-off of the top and of both late-change configurations. At the top only
+  slack and crossings ran, so its lvs, drc, ir, routing, clocks, electrical and the rest
+  are unchecked for the rebuilt layout.
 * The late change's sign-off configurations, whose frozen and goals checks count the
   cells added, removed, resized and moved and the nets rerouted against the signed-off
   engine; the figures above are the ECO stage's own.
