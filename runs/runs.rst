@@ -352,6 +352,28 @@ stage was not reached.
      - \-
      - \-
      - 4,952
+   * - `scan-stitch`_
+     - dmt_engine (rebuilt from placement: synchronizer stages together, timing ECO with the
+       pin skew range)
+     - GDS and views, whole sign-off FAIL on record only (setup 15.7 ps below the release's)
+     - 71,483 (synthesized)
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `scan-stitch`_
+     - dmt_tx (rebuilt from floorplan on the new engine views: synchronizer stages together,
+       snake turning at every stripe that holds flops)
+     - GDS, sign-off slack and crossings only
+     - 24,988 (synthesized)
+     - +64.9 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - \-
+     - 0
+     - 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -371,3 +393,4 @@ stage was not reached.
 .. _handoff-sdc: handoff-sdc.rst
 .. _mutants: mutants.rst
 .. _power-workload: power-workload.rst
+.. _scan-stitch: scan-stitch.rst
