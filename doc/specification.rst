@@ -697,12 +697,12 @@ M1, M2  horizontal  0.018  rails, 0.54 um pitch               rows of the strips
 M5      vertical    0.216  VDD and VSS 2.7 apart, 5.4 a net   strips and channels
 M6      horizontal  0.544  pairs 0.152 apart, every 6.0 um    core
 M7      vertical    0.544  VDD and VSS 1.35 apart, 2.7 a net  core
-M8      horizontal  1.6    pairs 1.04 apart, every 10.8 um    core
-M9      vertical    1.6    VDD and VSS 2.7 apart, 5.4 a net   die, supply pins
+M8      horizontal  1.7    VDD and VSS 2.7 apart, 5.4 a net   core
+M9      vertical    1.7    VDD and VSS 2.7 apart, 5.4 a net   die, supply pins
 ======  ==========  =====  =================================  ===============================
 
-* One M6 pair and one M8 pair are centred on each engine's middle row, so the check's
-  current leaves the pins 0.35 um from where it enters them. The M6 pairs repeat every 6 um,
+* One M6 pair and one VDD and VSS pair of M8 straps are centred on each engine's middle
+  row, so the check's current leaves the pins 0.35 um from where it enters them. The M6 pairs repeat every 6 um,
   which divides the 162 um between the rows, so every engine sees the same crossings, but
   not the 75.6 um from an engine's middle to its edge, so no pair lies over its pins. In the
   channels pdngen adds a strap where a pair would cross an engine's edge.
@@ -749,10 +749,13 @@ That bench run was mostly configuration and idle time. On the steady workload, w
 lane at 225 Gb/s and every engine busy (run power-workload), an engine draws 108.0 mW,
 154 mA a rail, and the eight together 96% of the block's 897 mW. The hand sum above then
 comes to 15.2 mV (2.2%), and the sign-off's ir check read 1.48% on VDD and 1.51% on VSS,
-over the share. M9 straps 2.4 um wide, with the same 2.7 um between VDD and VSS, would take
-the M9 term from 5.5 to 3.7 mV and the check to about 1.33% by hand. A trial on a copy of
-the routed top with only its M9 straps widened read 1.25% and 1.26%. The grid has not yet
-been built with them.
+over the share. M8 and M9 carry no signals, so we widened both to 1.7 um, which with VDD and
+VSS 2.7 um apart leaves the 1 um that the kit's spacing table asks between straps that wide
+(M8 and M9 may be at most 2 um wide). M8 became a full mesh like M9, 5.4 um a net in place
+of one pair every 10.8 um, which spreads each engine's current over more M7 to M9 paths.
+Laid out from the grid stage and checked on the steady workload (run power-workload), the
+top read 0.95% on VDD and 1.06% on VSS. The layer table above gives the grid as now built,
+and the hand sum is that of the M8 pairs every 10.8 um.
 
 Over each engine the M6 pairs block about 550 of its 2,362 M6 tracks and the M7 straps about
 1,260 of its 2,356 M7 tracks, with their spacing, which leaves about 1,800 and 1,100. The links

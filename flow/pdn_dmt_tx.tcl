@@ -15,21 +15,21 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing [expr {$pitch / 4 - 0.
     -offset 2.7
 
 # The IR check draws each engine's current from the middle row of its M5
-# pins, where silicon draws it all along them. So the M6 and M8 straps run
-# as close VDD and VSS pairs, and one pair of each is centred on that row in
-# both engine rows, which keeps the check's figure to the top's own drop.
-# The M6 pairs repeat every 6 um, which divides the 162 um between the rows
-# but not the 75.6 um from an engine's middle to its edge, so that no pair
-# lies over the engines' pins. From there M7 and M9 carry every engine's
-# current up and down to the chip's feed rows, so both are dense: M7 keeps
-# about half its tracks, and M9 carries no signals. M7 and M8 stop at the
-# core's edge, so that only M9 reaches the die's edge as the block's pins.
+# pins, where silicon draws it all along them. So the M6 straps run as close
+# VDD and VSS pairs, and one pair is centred on that row in both engine rows,
+# which keeps the check's figure to the top's own drop. The M6 pairs repeat
+# every 6 um, which divides the 162 um between the rows but not the 75.6 um
+# from an engine's middle to its edge, so that no pair lies over the engines'
+# pins. From there M7 and M9 carry every engine's current up and down to the
+# chip's feed rows, and M8 spreads it between them, so all three are dense:
+# M7 keeps about half its tracks, and M8 and M9 carry no signals and are as
+# wide as their 1 um spacing allows. M7 and M8 stop at the core's edge, so
+# that only M9 reaches the die's edge as the block's pins.
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.152 -pitch 6.0 -offset 2.052
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$pitch / 8 - 0.544}] -pitch [expr {$pitch / 4}] \
     -offset 0.675
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch $pitch -offset [expr {$pitch - 1.32}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pitch / 4 - 1.6}] -pitch [expr {$pitch / 2}] \
-    -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch [expr {$pitch / 2}] -offset [expr {$pitch - 1.32}]
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch [expr {$pitch / 2}] -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

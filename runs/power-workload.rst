@@ -127,55 +127,56 @@ The IR at each SRAM still passes, with the worst rail at 12.81 mV (1.829%) again
 Of that, 2.23 mV is the engine's own drop at the SRAM (2.23 mV in run ``release`` too,
 since the SRAMs draw the same power) and 10.57 mV the top's at lo1's pins.
 
-Proposed grid fix
------------------
+Grid fix
+--------
 
-This is a closure item, ``dmt_tx:ir:drop/VSS`` in ``signoff/pending``, and the fix below
-was not made. We derive it as the specification's Top grid section derives the grid. One
-engine now draws 108.0 mW, 154 mA a rail, 1.84 times the 84 mA of that derivation, so its
-hand sum scales as follows:
+We derived the fix as the specification's Top grid section derives the grid. One engine
+now draws 108.0 mW, 154 mA a rail, 1.84 times the 84 mA of that derivation, so its hand sum
+scales as follows:
 
-==================================  ==========  ==========  ==================
-path                                at 84 mA    at 154 mA   M9 at 2.4 um
-==================================  ==========  ==========  ==================
-M5 pins, middle row to the M6 pair  1.3 mV      2.4 mV      2.4 mV
-V5 at those crossings               0.9 mV      1.7 mV      1.7 mV
-M6 pair to the M7 straps            0.7 mV      1.3 mV      1.3 mV
-V6                                  0.3 mV      0.6 mV      0.6 mV
-M7, M6 pair to M8 pair              1.1 mV      2.0 mV      2.0 mV
-V7 and V8                           0.4 mV      0.7 mV      0.7 mV
-M8 to the M9 straps                 0.6 mV      1.1 mV      1.1 mV
-M9 to the feed rows                 3.0 mV      5.5 mV      3.7 mV
-total by hand                       8.3 mV      15.2 mV     13.4 mV
-sign-off ir                         5.9 mV      10.6 mV     about 9.3 mV
-==================================  ==========  ==========  ==================
+==================================  ==========  ==========
+path                                at 84 mA    at 154 mA
+==================================  ==========  ==========
+M5 pins, middle row to the M6 pair  1.3 mV      2.4 mV
+V5 at those crossings               0.9 mV      1.7 mV
+M6 pair to the M7 straps            0.7 mV      1.3 mV
+V6                                  0.3 mV      0.6 mV
+M7, M6 pair to M8 pair              1.1 mV      2.0 mV
+V7 and V8                           0.4 mV      0.7 mV
+M8 to the M9 straps                 0.6 mV      1.1 mV
+M9 to the feed rows                 3.0 mV      5.5 mV
+total by hand                       8.3 mV      15.2 mV
+sign-off ir                         5.9 mV      10.6 mV
+==================================  ==========  ==========
 
-The largest term, and the one that needs no signal track, is M9 from the middle rows to the
-feed rows. We propose M9 straps 2.4 um wide in place of 1.6, with VDD and VSS still 2.7 um
-apart at 5.4 um a net, which leaves 0.3 um between them against M9's 0.04 um spacing. That
-takes 1.8 mV off the hand sum. The check has read 0.69 times the hand sum on this grid, so
-the top should read about 9.3 mV (1.33%) on VSS and 9.1 mV on VDD, and the worst SRAM about
-11.5 mV (1.65%).
+The terms that need no signal track are those of M8 and M9, which carry only supply. The
+first proposal, M9 straps 2.4 um wide with VDD and VSS still 2.7 um apart, can't be built:
+the technology LEF asks 1 um between M8 or M9 wires over 1 um wide on a long parallel run,
+and the kit's deck allows M8 and M9 at most 2 um wide (M9.W.5). As a trial only, the 247 M9
+straps of a copy of the routed DEF were widened to 2.4 um, which read 1.25% and 1.26%
+(run ``tx_m9_trial``) and showed that the M8 and M9 terms carry most of the margin.
 
-As a trial, not a layout, we widened the 247 M9 straps of a copy of the routed top's DEF from
-1.6 to 2.4 um, with the V8 arrays left as they were, and ran the top's power and ir on it
-(``build/power/dmt_tx_m9.toml``, run ``tx_m9_trial``)::
+The grid as built keeps VDD and VSS 2.7 um apart on both layers and makes them as wide as
+the 1 um spacing allows:
 
-   drop/VDD 1.2523 % (at most 1.5), 8.77 mV at u_engine_lo2 (421.151, 250.56)
-   drop/VSS 1.2627 % (at most 1.5), 8.84 mV at u_engine_hi0 (96.199, 88.56)
-   SRAM IR PASS: 40 SRAMs on 2 rails, worst VDD 11.080 mV (1.583%) at u_engine_lo2 u_tables.g_ram[1].u_ram.u_ram, limit 14.00 mV
+* M9 straps 1.7 um wide in place of 1.6, on the same centre lines, so the feed points don't
+  move.
+* M8 as a full mesh like M9, 1.7 um straps with VDD and VSS 2.7 um apart, 5.4 um a net, in
+  place of one 1.6 um pair every 10.8 um. One VDD and VSS pair still straddles each engine's
+  middle row, and every M7 strap now meets an M8 strap of its net every 5.4 um.
 
-That is better than the hand estimate, since the wider straps also spread the current
-between the feed points. The trial's ir check also failed its pending row, as it should
-where nothing fails under it. The trial says nothing of DRC or LVS of the wider straps.
+The top was laid out again from its grid stage with the release's engine (placement and
+routing are unchanged in kind, since M8 and M9 hold no signals), and its power and ir were
+run on the steady workload with the engines at 108.01 mW (run ``grid``,
+``signoff run ... --only power,ir``)::
 
-The change is the M9 line of the top's grid script (``add_pdn_stripe -layer M9 -width 2.4
--spacing [expr {$pitch / 4 - 2.4}]``). M9 carries no signal and no cell, and the feed points
-lie on the straps' centre lines, which do not move, but the grid comes before placement in
-the flow, so the top is laid out again from its grid stage, streamed, and signed off whole.
-The engine does not change. The alternative, feed rows twice as dense (16.2 um a net), would
-halve the M9 term as well but is a requirement on the chip's grid, which the integration
-notes would have to change.
+   drop/VDD 0.95214 % (at most 1.5), 6.66 mV at u_engine_hi2 (421.151, 88.56)
+   drop/VSS 1.0606 % (at most 1.5), 7.42 mV at u_engine_lo0 (96.199, 250.56)
+
+That run's strap offsets were 0.05 um off the committed ones (M9 centres 0.05 um west),
+which moved its feed points by the same amount; the committed script keeps the M9 centre
+lines and the feed points of release 1.0. The whole layout, the feed point check, drc and
+lvs of the new grid are judged in the release build.
 
 Runs
 ----
