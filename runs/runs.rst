@@ -374,6 +374,56 @@ stage was not reached.
      - \-
      - 0
      - 4,952
+   * - `power-workload`_
+     - dmt_tx (grid: M8 mesh, M8 and M9 at 1.7 um, laid out again from the grid)
+     - GDS, sign-off power and ir
+     - 24,988
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,952
+   * - `release-1.0.1`_
+     - dmt_engine (one make signoff, clean clone of 1dad12d)
+     - GDS, whole sign-off PASS
+     - 71,483
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `release-1.0.1`_
+     - dmt_tx (same run)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +1.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - \-
+     - 0
+     - 4,952
+   * - `release-1.0.1`_
+     - dmt_engine_eco (same run)
+     - GDS, whole sign-off FAIL on goals (1,313 nets rerouted)
+     - 527 added, 127 removed
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - \-
+   * - `release-1.0.1`_
+     - dmt_tx_eco (same run)
+     - GDS, whole sign-off FAIL on levels (the late change engine's verdict)
+     - 24,988
+     - +1.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - \-
+     - 0
+     - 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -394,3 +444,4 @@ stage was not reached.
 .. _mutants: mutants.rst
 .. _power-workload: power-workload.rst
 .. _scan-stitch: scan-stitch.rst
+.. _release-1.0.1: release-1.0.1.rst

@@ -194,7 +194,9 @@ margin against a tolerance of 14.8 ps. The miss stands in ``signoff/pending`` wi
 figure. Either the margin is won back in a rebuild, or a new record is written for the
 release that takes these layouts. The top's sign-off setup slack moved by +60.4 ps and the
 late change's engine's by about -15 ps, so their record checks are expected to fail the
-same way; neither whole run was made.
+same way; neither whole run was made. The release build of these scripts (run
+``release-1.0.1``) then wrote a new record with ``--record``, and the row was taken out of
+``signoff/pending``.
 
 Late change on the rebuilt engine
 ---------------------------------
