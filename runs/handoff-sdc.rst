@@ -69,7 +69,7 @@ What failed on the way
   ``u_framer.address[5]/D``'s worst hold path started at ``ring_in[5]`` in our session and
   at the flop's own QN (51.94 ps) in the sign-off's. The generator now matches early and
   late arrivals, and the check compares the same port and pin.
-* laypnr ran the reference session of the engine's functional mode at SS. Its clock
+* The layout tool ran the reference session of the engine's functional mode at SS. Its clock
   arrivals differed from OpenROAD's at every one of the 17,684 sinks, its mean came out
   237.66 ps against the sign-off's 237.70 ps, and the helper named
   ``u_transform.u_lanes.g_stage[2].u_stage.g_lane[3].u_delay.line[104]`` where the
