@@ -431,8 +431,106 @@ foreach name $touched {
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
+# HELD WIRES
+# The router mends the violations of its first pass by rerouting every net in
+# their way, and in the signed-off run that moved about 290 nets whose pins
+# the patch left as they were. Each such net is handed to the router as fixed
+# special wiring, shape for shape, so that only the changed nets are routed,
+# around it. Its own wire is detached meanwhile and attached again unchanged
+# once the router is done. A net with metal on M1 or M2 over a new
+# cell stays free, since fixed metal there can shut in the cell's pins.
+set touched_names [dict create]
+foreach name $touched {
+    dict set touched_names $name 1
+}
+set new_boxes {}
+foreach inst $created {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [lindex $new_boxes 0] area_x0 area_y0 area_x1 area_y1
+foreach box $new_boxes {
+    lassign $box x0 y0 x1 y1
+    set area_x0 [expr {min($area_x0, $x0)}]
+    set area_y0 [expr {min($area_y0, $y0)}]
+    set area_x1 [expr {max($area_x1, $x1)}]
+    set area_y1 [expr {max($area_y1, $y1)}]
+}
+proc over_new_cell {layer x0 y0 x1 y1} {
+    if {$layer ni {M1 M2} || $x1 < $::area_x0 || $x0 > $::area_x1 || $y1 < $::area_y0 || $y0 > $::area_y1} {
+        return 0
+    }
+    foreach box $::new_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+set held_wires {}
+set held_shapes 0
+set freed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_names [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set items {}
+    set free 0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            lappend items [list via $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}]]
+            set layer [[$via getBottomLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+            lappend items [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        if {[over_new_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set free 1
+            break
+        }
+    }
+    if {$free} {
+        incr freed
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $item kind layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+        incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held_wires [list $net $wire $swire]
+}
+puts "eco: [llength $held_wires] nets held as fixed wiring ($held_shapes shapes) while the changed nets are routed, $freed free over the new cells"
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+foreach held $held_wires {
+    lassign $held net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+}
 set file [open $reports/eco.drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file

@@ -34,7 +34,8 @@ reason = "round-to-nearest needs bit 12 of every filter sum, which truncation le
 # speeds their paths up; the bound allows 120 cells of repair. Every cell of
 # the signed-off engine keeps its master and place, and only nets whose pins
 # the patch changes may take repair buffers. Those nets, about 900 with the
-# new ones, are rerouted, and the router may move some neighbours.
+# new ones, are rerouted. The router gets the other nets as fixed wiring,
+# but for those with metal on M1 or M2 over a new cell, which it may move.
 [[goal]]
 figure = "cells_added"
 max = 660.0
