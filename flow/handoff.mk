@@ -34,11 +34,14 @@ $(addprefix $(HANDOFF_DIR)/,$(handoff_names)):
 # The committed SDC counts port delays from the register nearest the mean
 # clock arrival through the sign-off's helper, which another timer lacks. Each
 # level and mode is therefore timed on its layout at every corner, and the
-# generator writes the SDC as plain commands with the one reference register
-# nearest the mean at all three corners.
+# generator writes the SDC of each corner as plain commands with that
+# corner's reference register. One register for all three corners left the
+# top's late arrival at SS 1.00 ps from the SS register's on release 1.0.1.
 HANDOFF_WORK = build/handoff_work
 HANDOFF_MODES = func shift
-HANDOFF_SDC_NAMES = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc))
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SDC_NAMES = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner).sdc)))
 
 # The kit's sequential Liberty, with the clock gates' CLK to GCLK arcs
 # freed of their condition on SE, which OpenSTA would otherwise take to stop
@@ -70,32 +73,32 @@ $(HANDOFF_WORK)/$(1).$(2).$(3).sinks: $(handoff_def.$(1)) $(handoff_spef.$(1)) $
 	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DEF=$(handoff_def.$(1)) \
 	    HANDOFF_SPEF=$(handoff_spef.$(1)) ADDITIONAL_LEFS="$(handoff_lefs.$(1))" \
 	    HANDOFF_LIBS="$(strip $(call handoff_cell_libs,$(3),$(1)))" SDC_FILE=constraints/$(1).$(2).sdc \
-	    HANDOFF_SINKS=$$@ $(if $(filter slow,$(3)),HANDOFF_BODY=$(HANDOFF_WORK)/$(1).$(2).body.sdc) \
+	    HANDOFF_SINKS=$$@ HANDOFF_BODY=$(HANDOFF_WORK)/$(1).$(2).$(3).body.sdc \
 	    openroad -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl \
 	    > $(HANDOFF_WORK)/$(1).$(2).$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).$(2).$(3).log; exit 1; }
 endef
 
-# $(call handoff_sdc,LEVEL,MODE)
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF_WORK)/$(1).$(2).body.sdc: $(HANDOFF_WORK)/$(1).$(2).slow.sinks ;
+$(HANDOFF_WORK)/$(1).$(2).$(3).body.sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).sinks ;
 
-$(HANDOFF_DIR)/$(1).$(2).sdc: $(foreach corner,slow typical fast,$(HANDOFF_WORK)/$(1).$(2).$(corner).sinks) \
-        $(HANDOFF_WORK)/$(1).$(2).body.sdc flow/handoff_sdc.py
+$(HANDOFF_DIR)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).sinks $(HANDOFF_WORK)/$(1).$(2).$(3).body.sdc \
+        flow/handoff_sdc.py
 	@mkdir -p $$(@D)
-	python3 flow/handoff_sdc.py --level $(1) --mode $(2) \
-	    --sinks $(foreach corner,slow typical fast,$(HANDOFF_WORK)/$(1).$(2).$(corner).sinks) \
-	    --body $(HANDOFF_WORK)/$(1).$(2).body.sdc \
+	python3 flow/handoff_sdc.py --level $(1) --mode $(2) --corner $(3) \
+	    --sinks $(HANDOFF_WORK)/$(1).$(2).$(3).sinks --body $(HANDOFF_WORK)/$(1).$(2).$(3).body.sdc \
 	    --source "constraints/$(1).$(2).sdc (SHA-256 $$$$(sha256sum constraints/$(1).$(2).sdc | cut -c1-16))" \
 	    --layout "$(handoff_def.$(1)) (SHA-256 $$$$(sha256sum $(handoff_def.$(1)) | cut -c1-16))" \
 	    --output $$@
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typical fast,\
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_sinks,$(level),$(mode),$(corner))))))
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # SDC CHECK
-# Each SDC is read into OpenSTA with the hand-off's own netlist, Liberty and
+# Each SDC of SS and FF is read into OpenSTA with the hand-off's own netlist, Liberty and
 # SPEF, in a session without the helper. Every path that the sign-off reports
 # from or to a port, on the same layout at SS and FF, must come within 1 ps of
 # the same path in that session, and every port delay must have the clock and
@@ -112,7 +115,7 @@ handoff_check_libs = $(subst $(ECO_DIR)/views/,$(HANDOFF_DIR)/,$(call handoff_ce
 
 # $(call handoff_check,LEVEL,MODE,CORNER)
 define handoff_check
-$(HANDOFF_WORK)/$(1).$(2).$(3).slacks: $(addprefix $(HANDOFF_DIR)/,$(1).v $(1).spef $(1).$(2).sdc) \
+$(HANDOFF_WORK)/$(1).$(2).$(3).slacks: $(addprefix $(HANDOFF_DIR)/,$(1).v $(1).spef $(1).$(2).$(3).sdc) \
         $(call handoff_check_libs,$(3),$(1)) flow/handoff_timing.tcl
 	@echo "handoff check: $(1) $(2) $(3) ($(HANDOFF_WORK)/$(1).$(2).$(3).check.log)"
 	@env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -126,7 +129,7 @@ $(HANDOFF_WORK)/$(1).$(2).$(3).compare: $(HANDOFF_WORK)/$(1).$(2).$(3).slacks sc
         $(addprefix $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/,sta.tsv effective.sdc)
 	python3 scripts/handoff_slacks.py --label "$(1) $(2) $(handoff_corner_name.$(3))" --handoff $$< \
 	    --signoff $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/sta.tsv \
-	    --sdc $(HANDOFF_DIR)/$(1).$(2).sdc \
+	    --sdc $(HANDOFF_DIR)/$(1).$(2).$(3).sdc \
 	    --signoff-sdc $(HANDOFF_SIGNOFF)/$(handoff_signoff_name.$(1))/timing/$(2)/$(handoff_corner_name.$(3))/effective.sdc \
 	    --report $$@
 endef

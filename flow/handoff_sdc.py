@@ -54,102 +54,88 @@ def read_sinks(path):
     return sinks, means, picks
 
 
-def choose(clock, measured):
-    """One register for every corner.
+def reference(clock, sinks, helper_means, picks):
+    """The register that the helper names for this corner, with its arrivals and the mean.
 
-    At each corner the sign-off counts from the register that the helper
-    names for that corner, whose early arrival starts the -min delays and
-    whose late arrival the -max ones. The register kept is the one whose early
-    and late arrivals come nearest those at every corner at once. Nearest to
-    the mean of the middles alone left up to 1.04 ps on a hold slack at FF.
+    The sign-off counts each port delay from the clock's arrival at the
+    register that the helper names at that corner: its early arrival starts the
+    -min delays and its late arrival the -max ones. One register for every
+    corner came within 1 ps of each corner's own on release 1.0's layouts, but
+    at the top of release 1.0.1 its late arrival at SS lay 1.00 ps from the SS
+    register's, so each corner now gets a file with its own register.
     """
-    pins = None
-    means = {}
-    targets = {}
-    for corner, (sinks, helper_means, picks) in measured.items():
-        if clock not in sinks or clock not in helper_means or clock not in picks:
-            raise Failure(f"{clock}: no sinks, mean or register at the {corner} corner")
-        arrivals = sinks[clock]
-        middles = [(early + late) / 2 for early, late in arrivals.values()]
-        means[corner] = sum(middles) / len(middles)
-        if abs(means[corner] - helper_means[clock]) > MEAN_AGREEMENT:
-            raise Failure(f"{clock}: mean {means[corner]:.4f} ps over {len(middles)} registers at the {corner} "
-                          f"corner, but the helper's is {helper_means[clock]:.4f} ps")
-        if picks[clock] not in arrivals:
-            raise Failure(f"{clock}: the helper's register {picks[clock]} is no sink at the {corner} corner")
-        targets[corner] = arrivals[picks[clock]]
-        pins = set(arrivals) if pins is None else pins & set(arrivals)
-    if not pins:
-        raise Failure(f"{clock}: no register is a sink at every corner")
-
-    def offset(pin):
-        return max(abs(measured[corner][0][clock][pin][side] - targets[corner][side])
-                   for corner in measured for side in (0, 1))
-
-    pin = min(sorted(pins), key=offset)
-    return pin, {corner: measured[corner][0][clock][pin] for corner in measured}, targets, means
+    if clock not in sinks or clock not in helper_means or clock not in picks:
+        raise Failure(f"{clock}: no sinks, mean or register")
+    arrivals = sinks[clock]
+    middles = [(early + late) / 2 for early, late in arrivals.values()]
+    mean = sum(middles) / len(middles)
+    if abs(mean - helper_means[clock]) > MEAN_AGREEMENT:
+        raise Failure(f"{clock}: mean {mean:.4f} ps over {len(middles)} registers, "
+                      f"but the helper's is {helper_means[clock]:.4f} ps")
+    if picks[clock] not in arrivals:
+        raise Failure(f"{clock}: the helper's register {picks[clock]} is no sink")
+    return picks[clock], arrivals[picks[clock]], mean
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
-    parser.add_argument("--sinks", nargs=3, required=True, metavar=CORNERS)
-    parser.add_argument("--body", required=True, help="write_sdc of the slow corner's session")
+    parser.add_argument("--corner", required=True, choices=CORNERS)
+    parser.add_argument("--sinks", required=True, help="the corner's registers and clock arrivals")
+    parser.add_argument("--body", required=True, help="write_sdc of the corner's session")
     parser.add_argument("--source", required=True, help="the committed SDC")
     parser.add_argument("--layout", required=True, help="the layout's DEF and its sum")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    corner = CORNER_NAMES[arguments.corner]
 
     try:
-        measured = {corner: read_sinks(path) for corner, path in zip(CORNERS, arguments.sinks)}
-        clocks = sorted(set().union(*(sinks for sinks, _, _ in measured.values())))
-        references = {clock: choose(clock, measured) for clock in clocks}
+        sinks, helper_means, picks = read_sinks(arguments.sinks)
+        references = {clock: reference(clock, sinks, helper_means, picks) for clock in sorted(sinks)}
 
         with open(arguments.body) as file:
             body = file.read().splitlines()
-        replaced = 0
+        delays = 0
         for index, line in enumerate(body):
             if not DELAY_LINE.match(line):
                 continue
             clock = CLOCK_WORDS.search(line)
-            reference = REFERENCE_WORDS.search(line)
-            if not clock or not reference:
+            pin = REFERENCE_WORDS.search(line)
+            if not clock or not pin:
                 raise Failure(f"{arguments.body}:{index + 1}: port delay without a clock and reference pin")
             if clock.group(1) not in references:
                 raise Failure(f"{arguments.body}:{index + 1}: no reference register for {clock.group(1)}")
-            pin = references[clock.group(1)][0]
-            body[index] = line[:reference.start()] + f"-reference_pin [get_pins {{{pin}}}]" + line[reference.end():]
-            replaced += 1
-        if not replaced:
+            if pin.group(1) != references[clock.group(1)][0]:
+                raise Failure(f"{arguments.body}:{index + 1}: reference pin {pin.group(1)}, but the helper "
+                              f"names {references[clock.group(1)][0]} for {clock.group(1)}")
+            delays += 1
+        if not delays:
             raise Failure(f"{arguments.body}: no port delay")
     except (OSError, Failure) as error:
-        print(f"handoff_sdc: {arguments.level} {arguments.mode}: {error}")
+        print(f"handoff_sdc: {arguments.level} {arguments.mode} {corner}: {error}")
         return 1
 
     header = [
-        f"# {arguments.level}, {arguments.mode} mode, generated by flow/handoff_sdc.tcl and flow/handoff_sdc.py",
+        f"# {arguments.level}, {arguments.mode} mode, {corner} corner, generated by flow/handoff_sdc.tcl "
+        "and flow/handoff_sdc.py",
         f"# from {arguments.source}",
         f"# on the layout {arguments.layout}.",
         "# The comments of that file give the reason for every exception. Times are in ps and",
         "# capacitances in fF, as in the kit's Liberty, and the clocks are propagated.",
         "#",
         "# Every port delay counts from the clock's arrival at a reference register (-reference_pin).",
-        "# The budgets count from the layout's mean clock arrival, and at each corner the register",
-        "# nearest that mean stands for it. The register named here serves SS, TT and FF at once,",
-        "# since its early and late arrivals come nearest those of each corner's own. Early and",
-        "# late arrival of the named register, of each corner's own, and the mean (ps):",
+        "# The budgets count from the layout's mean clock arrival, and at this corner the register",
+        "# nearest that mean stands for it, so each corner has a file of its own. Early and late",
+        "# arrival of the named register and the mean of the clock's registers at this corner (ps):",
     ]
-    for clock, (pin, arrivals, targets, means) in references.items():
-        header.append(f"#   {clock}: {pin}")
-        for corner in CORNERS:
-            header.append(f"#     {CORNER_NAMES[corner]} {arrivals[corner][0]:.2f} and {arrivals[corner][1]:.2f}, "
-                          f"{targets[corner][0]:.2f} and {targets[corner][1]:.2f}, mean {means[corner]:.2f}")
+    for clock, (pin, arrivals, mean) in references.items():
+        header.append(f"#   {clock}: {pin}, {arrivals[0]:.2f} and {arrivals[1]:.2f}, mean {mean:.2f}")
     with open(arguments.output, "w") as file:
         file.write("\n".join(header + [l for l in body if not l.startswith("# Created by") and
                                        not re.fullmatch(r"#+", l)]) + "\n")
-    print(f"handoff_sdc: {arguments.level} {arguments.mode}, {replaced} port delays, "
-          + ", ".join(f"{clock} from {pin}" for clock, (pin, _, _, _) in references.items()))
+    print(f"handoff_sdc: {arguments.level} {arguments.mode} {corner}, {delays} port delays, "
+          + ", ".join(f"{clock} from {pin}" for clock, (pin, _, _) in references.items()))
     return 0
 
 

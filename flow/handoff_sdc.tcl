@@ -60,9 +60,7 @@ close $sinks
 
 # PLAIN SDC
 # write_sdc gives every constraint as the timer holds it, each port delay
-# with its clock and this corner's reference pin, which the generator then
-# replaces with the one for every corner.
-if {[info exists ::env(HANDOFF_BODY)]} {
-    write_sdc -no_timestamp -digits 6 $::env(HANDOFF_BODY)
-}
+# with its clock and this corner's reference pin, which the generator checks
+# against the helper's register before it writes the corner's file.
+write_sdc -no_timestamp -digits 6 $::env(HANDOFF_BODY)
 puts "handoff_sdc: $level $mode $corner"

@@ -14,7 +14,7 @@ link_design $level
 # CONSTRAINTS
 # The session reads the hand-off's SDC as another timer would, so the port
 # budget helper must not be there to answer for it.
-read_sdc $folder/$level.$mode.sdc
+read_sdc $folder/$level.$mode.$::env(HANDOFF_CORNER).sdc
 if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
     error "handoff_timing: the port budget helper is loaded"
 }

@@ -9,7 +9,7 @@ TOLERANCE_PS = 1.0
 DELAY_AGREEMENT_PS = 0.001
 
 DELAY_LINE = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]*)\}\] -(min|max) -add_delay "
-                        r"(-reference_pin \[get_pins \{[^}]*\}\] )?\[get_ports \{([^}]*)\}\]$")
+                        r"(?:-reference_pin \[get_pins \{([^}]*)\}\] )?\[get_ports \{([^}]*)\}\]$")
 
 
 class Unreadable(Exception):
@@ -100,7 +100,7 @@ def read_delays(path, scale):
 
 
 def compare_delays(label, ours, theirs):
-    """Every port delay's clock and value against the constraints as the sign-off read them."""
+    """Every port delay's clock, reference register and value against the constraints as the sign-off read them."""
     failures = []
     for key in sorted(set(ours) | set(theirs)):
         direction, port, side = key
@@ -110,6 +110,9 @@ def compare_delays(label, ours, theirs):
         elif not ours[key][2] or not theirs[key][2]:
             where = "the hand-off's SDC" if not ours[key][2] else "the sign-off's"
             failures.append(f"{label}: {port} {side} {direction} delay has no reference pin in {where}")
+        elif ours[key][2] != theirs[key][2]:
+            failures.append(f"{label}: {port} {side} {direction} delay counts from {ours[key][2]}, "
+                            f"the sign-off's from {theirs[key][2]}")
         elif ours[key][0] != theirs[key][0] or abs(ours[key][1] - theirs[key][1]) > DELAY_AGREEMENT_PS:
             failures.append(f"{label}: {port} {side} {direction} delay {ours[key][1]:.3f} ps on {ours[key][0]} "
                             f"against the sign-off's {theirs[key][1]:.3f} ps on {theirs[key][0]}")
