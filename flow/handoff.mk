@@ -98,17 +98,18 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
     $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # SDC CHECK
-# Each SDC of SS and FF is read into OpenSTA with the hand-off's own netlist, Liberty and
+# Each SDC is read into OpenSTA with the hand-off's own netlist, Liberty and
 # SPEF, in a session without the helper. Every path that the sign-off reports
-# from or to a port, on the same layout at SS and FF, must come within 1 ps of
-# the same path in that session, and every port delay must have the clock and
-# value of the constraints as the sign-off read them, since the sign-off
-# reports some inputs at no path. The late change's whole runs (make signoff)
+# from or to a port, on the same layout at SS, TT and FF, must come within 1 ps
+# of the same path in that session, and every port delay must have the clock,
+# value and reference register of the constraints as the sign-off read them,
+# since the sign-off reports some inputs at no path. The late change's whole runs (make signoff)
 # give those slacks and constraints.
 HANDOFF_SIGNOFF ?= build/signoff
 handoff_signoff_name.dmt_engine = dmt_engine_eco
 handoff_signoff_name.dmt_tx = dmt_tx_eco
 handoff_corner_name.slow = SS
+handoff_corner_name.typical = TT
 handoff_corner_name.fast = FF
 # The session reads the engine's Liberty from the hand-off folder.
 handoff_check_libs = $(subst $(ECO_DIR)/views/,$(HANDOFF_DIR)/,$(call handoff_cell_libs,$(1),$(2)))
@@ -134,9 +135,9 @@ $(HANDOFF_WORK)/$(1).$(2).$(3).compare: $(HANDOFF_WORK)/$(1).$(2).$(3).slacks sc
 	    --report $$@
 endef
 
-HANDOFF_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+HANDOFF_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF_WORK)/$(level).$(mode).$(corner).compare)))
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_check,$(level),$(mode),$(corner))))))
 
 $(HANDOFF_WORK)/sdc_check.tsv: $(HANDOFF_CHECKS)
