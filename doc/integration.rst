@@ -194,10 +194,10 @@ dmt_tx.v, dmt_engine.v              the routed netlists, for gate simulation, eq
                                     flat timing
 dmt_tx.spef, dmt_engine.spef        the routed layouts' parasitics, extracted as the sign-off
                                     extracts them
-dmt_tx.{func,shift}.sdc             the block's constraints in functional and shift mode,
-                                    as plain SDC for the routed block
-dmt_engine.{func,shift}.sdc         the engine's constraints, with the port budgets above, as
-                                    plain SDC for the routed engine
+dmt_tx.{func,shift}.{slow,typical,  the block's constraints in functional and shift mode at
+fast}.sdc                           SS, TT and FF, as plain SDC for the routed block
+dmt_engine.{func,shift}.{slow,      the engine's constraints, with the port budgets above, at
+typical,fast}.sdc                   SS, TT and FF, as plain SDC for the routed engine
 integration.rst                     these notes
 ==================================  ==========================================================
 
@@ -211,10 +211,10 @@ port delay from the register nearest the mean clock arrival of the layout being 
 through a procedure of the sign-off's own. In the hand-off files each port delay names its
 clock and that register's clock pin as its ``-reference_pin``, so the budget counts from
 the clock's arrival at that register. At each corner the register nearest the mean stands
-for the mean, and one register serves all three corners: the one whose early and late clock
-arrivals come nearest those of each corner's own register at SS, TT and FF at once. Each
-file's header gives its arrivals against those and the mean at each corner, with the layout
-and the committed SDC that the file was generated from. The clocks are propagated, and times
+for the mean, and that register differs from corner to corner, so each level and mode has a
+file for each corner, to be read with the Liberty of the same corner. Each file's header
+gives its register's early and late arrival and the mean at its corner, with the layout and
+the committed SDC that the file was generated from. The clocks are propagated, and times
 are in ps and capacitances in fF, as in the kit's Liberty. The reason for each exception is
 given in the committed SDC, whose comments the generated files leave out.
 
@@ -222,8 +222,8 @@ Before the files are handed over, each is read into OpenSTA with the netlist, Li
 SPEF of this folder, in a session that has none of the sign-off's procedures, and every path
 that the sign-off reports from or to a port on the same layout must come within 1 ps of the
 same path in that session at SS and FF, and every port delay must have the clock and value
-that the sign-off read (run ``handoff-sdc``). The largest difference seen was 0.69 ps, and
-comes from the one register serving every corner.
+and reference register that the sign-off read (run ``handoff-sdc``). The TT files are
+generated the same way but not compared, since the sign-off times SS and FF only.
 
 In shift mode OpenSTA takes the kit's clock gates to stop the clock. Their CLK to GCLK arc
 carries a when condition on SE, and with scan_en held at 1 by case analysis the timer

@@ -171,6 +171,72 @@ file cut short, an input path whose endpoint the sign-off does not report and an
 without clock gates and one whose condition had changed (small inputs under ``/tmp``, not
 kept).
 
+One file a corner
+-----------------
+
+The release 1.0.1 build (run ``release-1.0.1``) failed this check at the top's func SS: the
+one register that the generator named for all three corners arrived 572.66 ps late at SS
+against 571.66 ps for the sign-off's own register, and 481 bit stream paths read 1.00 ps
+tighter than the sign-off's. The register nearest the mean differs from corner to corner,
+and no one register need come within 1 ps of each corner's own at once.
+
+The generator now writes a file for each level, mode and corner
+(``build/handoff/LEVEL.MODE.CORNER.sdc``, CORNER slow, typical or fast), from that corner's
+session, whose ``write_sdc`` output already names that corner's register. It checks that
+every port delay counts from the register that the helper names at that corner, and each
+header gives that register's early and late arrival and the mean. The check reads each
+corner's file with the Liberty of the same corner, and now also compares every port delay's
+reference register with the sign-off's. TT is compared as well, against the sign-off's TT
+port slacks.
+
+On the release 1.0.1 build's layouts, against its whole runs of ``dmt_engine_eco`` and
+``dmt_tx_eco`` (``make -j4 handoff THREADS=2`` in that build, TT compared by the same
+commands run by hand before the make rule gained TT), all twelve comparisons passed::
+
+   handoff_slacks: dmt_tx func SS: PASS, 796 ports, 0 paths, ports or delays over 1.0 ps or unmatched
+
+===================  =====  ==============  ===================  ===================  ==========
+level, mode, corner  check  ports compared  ours (ps)            sign-off (ps)        largest
+                            (held)                                                    difference
+===================  =====  ==============  ===================  ===================  ==========
+dmt_engine func SS   setup  134 (33)        30.39 rst_n          30.39 rst_n          0.000
+dmt_engine func SS   hold   165 (0)         18.47 scan_in[1]     18.47 scan_in[1]     0.000
+dmt_engine func TT   setup  134 (33)        86.49 rst_n          86.49 rst_n          0.001
+dmt_engine func TT   hold   165 (0)         13.20 scan_in[1]     13.20 scan_in[1]     0.000
+dmt_engine func FF   setup  134 (33)        112.25 rst_n         112.25 rst_n         0.001
+dmt_engine func FF   hold   165 (0)         10.68 scan_in[1]     10.68 scan_in[1]     0.000
+dmt_engine shift SS  setup  132 (33)        2982.29 ring_in[6]   2982.29 ring_in[6]   0.001
+dmt_engine shift SS  hold   165 (0)         19.52 scan_in[1]     19.52 scan_in[1]     0.000
+dmt_engine shift TT  setup  132 (33)        3309.61 ring_in[6]   3309.61 ring_in[6]   0.001
+dmt_engine shift TT  hold   165 (0)         13.29 scan_in[1]     13.29 scan_in[1]     0.000
+dmt_engine shift FF  setup  132 (33)        3485.21 ring_in[6]   3485.21 ring_in[6]   0.001
+dmt_engine shift FF  hold   165 (0)         9.74 scan_in[1]      9.74 scan_in[1]      0.000
+dmt_tx func SS       setup  796 (0)         5.98 bs_data[67]     5.98 bs_data[67]     0.001
+dmt_tx func SS       hold   793 (1)         90.33 ring_in[5]     90.33 ring_in[5]     0.001
+dmt_tx func TT       setup  796 (0)         130.96 bs_valid      130.96 bs_valid      0.001
+dmt_tx func TT       hold   793 (1)         56.70 ring_in[5]     56.70 ring_in[5]     0.001
+dmt_tx func FF       setup  796 (0)         197.21 bs_valid      197.21 bs_valid      0.001
+dmt_tx func FF       hold   793 (1)         33.30 bs_data[54]    33.30 bs_data[54]    0.000
+dmt_tx shift SS      setup  840 (0)         2585.77 ring_out[0]  2585.77 ring_out[0]  0.001
+dmt_tx shift SS      hold   838 (2)         60.17 scan_in[11]    60.17 scan_in[11]    0.001
+dmt_tx shift TT      setup  840 (0)         3028.91 ring_out[0]  3028.91 ring_out[0]  0.001
+dmt_tx shift TT      hold   837 (3)         32.25 scan_in[11]    32.25 scan_in[11]    0.001
+dmt_tx shift FF      setup  840 (0)         3284.81 ring_out[0]  3284.81 ring_out[0]  0.001
+dmt_tx shift FF      hold   834 (6)         15.67 scan_in[14]    15.67 scan_in[14]    0.001
+===================  =====  ==============  ===================  ===================  ==========
+
+A copy of the engine's func SS file with the first port delay's reference pin changed to the
+FF register (under ``/tmp``, not kept) failed the check, and a copy of the session's body
+with the same change failed the generator::
+
+   handoff_slacks: dmt_engine func SS (bad reference): lnk_data[0] min input delay counts from u_transform.u_pair.point_real[5]$_DFF_P_/CLK, the sign-off's from u_transform.u_buffer.g_buffer[1].g_row[3].g_group[0].g_full.points[18]$_DFF_P_/CLK
+   handoff_slacks: dmt_engine func SS (bad reference): FAIL, 167 ports, 1 paths, ports or delays over 1.0 ps or unmatched
+   handoff_sdc: dmt_engine func SS: /tmp/hbad/body.sdc:16: reference pin u_transform.u_pair.point_real[5]$_DFF_P_/CLK, but the helper names u_transform.u_buffer.g_buffer[1].g_row[3].g_group[0].g_full.points[18]$_DFF_P_/CLK for clk
+
+A team must read each file with the Liberty of its corner: the SS file with the FF Liberty
+would count the port delays from the SS register's arrival at FF, a few ps off the FF
+register's.
+
 Not checked
 -----------
 
@@ -179,8 +245,6 @@ Not checked
   only to that of their endpoints. Their delays are compared with the sign-off's
   constraints, but a wrong reference register on them alone would be seen only through the
   endpoints' bound.
-* TT: the SDC serve TT too and the sign-off has TT facts, but only SS and FF were
-  compared.
 * No timer other than OpenSTA read the files. Register names are written as the netlist
   has them, with dots, brackets and ``$`` inside braces. OpenSTA takes them literally, and
   a timer that reads brackets in a name as a pattern needs them escaped.
@@ -190,5 +254,6 @@ Not checked
   pin is not a valid endpoint for the ``set_max_delay`` to it (16 warnings a session). The
   committed SDC sets the same bounds, and its comment notes that the engine's views carry no
   arcs from those pins. The committed SDC was not read into ``sta`` to compare the warnings.
-* ``make signoff`` now ends with ``make handoff``, but no whole ``make signoff`` has run with
-  it.
+* Before the files were split by corner, ``make signoff`` of release 1.0.1 ran ``make
+  handoff`` and it failed as above. The split files were first checked on that build
+  outside ``make signoff``; the release build after them runs them inside it.

@@ -425,6 +425,27 @@ stage was not reached.
      - 0
      - 4,952
 
+   * - `eco-held-wires`_
+     - dmt_engine_eco (copy of the release-1.0.1 build, unchanged nets held as fixed wiring)
+     - GDS, sign-off frozen, goals, routing, slack, clocks and electrical; 1,086 nets rerouted
+     - 527 added, 127 removed
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - \-
+   * - `handoff-sdc`_
+     - dmt_engine_eco and dmt_tx, hand-off SDC a corner (release-1.0.1 build)
+     - plain SDC, port slacks within 0.001 ps of the sign-off's at SS, TT and FF
+     - \-
+     - +6.0 (top, func SS, port)
+     - \-
+     - +9.7 (engine, shift FF, port)
+     - \-
+     - \-
+     - \-
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
@@ -445,3 +466,4 @@ stage was not reached.
 .. _power-workload: power-workload.rst
 .. _scan-stitch: scan-stitch.rst
 .. _release-1.0.1: release-1.0.1.rst
+.. _eco-held-wires: eco-held-wires.rst
