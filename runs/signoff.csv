@@ -24,11 +24,11 @@ dmt_engine_eco,exceptions,13
 dmt_engine_eco,hold_slack_ns,0.003784
 dmt_engine_eco,max_delays_ns,1.6014
 dmt_engine_eco,period_ns,0.7407
-dmt_engine_eco,power_mw,109.371
+dmt_engine_eco,power_mw,109.397
 dmt_engine_eco,setup_slack_ns,0.003508
 dmt_engine_eco,synth_cells,71368
 dmt_engine_eco,timed_endpoints,71855
-dmt_engine_eco,wire_length_um,450970
+dmt_engine_eco,wire_length_um,450937
 dmt_tx,bench_power_end_ns,34879.5
 dmt_tx,bench_power_start_ns,8239.5
 dmt_tx,bench_raw_gbps,225
@@ -62,7 +62,7 @@ dmt_tx_eco,exceptions,18
 dmt_tx_eco,hold_slack_ns,0.009825
 dmt_tx_eco,max_delays_ns,6.0814
 dmt_tx_eco,period_ns,0.7407
-dmt_tx_eco,power_mw,904.973
+dmt_tx_eco,power_mw,905.182
 dmt_tx_eco,setup_slack_ns,0.001815
 dmt_tx_eco,synth_cells,24988
 dmt_tx_eco,timed_endpoints,51325
