@@ -118,7 +118,7 @@ Clocks and resets
 Power grid
 ==========
 
-The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS 2.7 um apart at a
+The block's supply pins are its M9 straps, 1.7 um wide, VDD and VSS 2.7 um apart at a
 5.4 um pitch a net, over the whole die height. The block's 2% static IR limit per rail is
 shared between the engines and the top, because their drops add (see the specification).
 The top's check assumes that the chip's grid crosses the M9 straps with VDD and VSS straps
@@ -236,10 +236,11 @@ the kit's. A team that times the shift mode in OpenSTA needs the same copy.
 The bit stream pins are on the north edge, the DAC lanes on the south edge, and the clocks,
 resets, ring, scan and test_mode pins on the west edge. The block's port delays count from
 its mean clock arrival, so the neighbours' flops are assumed to be clocked at that insertion
-delay. In the flat timing of the ``release`` run, clk reached the block's registers at
-most 526.2 ps after the pin with a skew of 53.4 ps at SS, and inside the engines at most
-253.7 ps with a skew of 27.7 ps. The same run's clock report gives the mean as 497.6 ps at SS
-and 325.5 ps at FF. The patched engine gave the same figures, but a block maximum of
-526.3 ps. In shift mode the largest skew between an engine's clk and ring_clk pins was 54.7
+delay. In the flat timing of run ``release-1.0.1-rebuild``, clk reached the block's
+registers at most 556.8 ps after the pin with a skew of 52.4 ps at SS, and inside the engines
+at most 244.3 ps with a skew of 22.9 ps. The same run's clock report gives the mean as
+524.8 ps at SS and 344.1 ps at FF. With the patched engine the block's figures are the same
+but the mean, 525.3 and 344.4 ps, and inside the engines at most 244.5 ps with a skew of
+23.1 ps. In shift mode the largest skew between an engine's clk and ring_clk pins was 54.7
 ps at SS and 45.9 ps at FF (lo2, in the ``shift-pin-skew`` build), against the 80 ps given in
 Clocks and resets.

@@ -64,3 +64,33 @@ minutes, against 40.3 before. The aim of 30 minutes is not met. What sets the re
 engine's clock tree and global route (6.3 minutes together in that build) and the top's
 routing check, which is the sign-off's own. CI's own time for this commit is the figure of
 its next run.
+
+CI's own run of commit d2670e4, the first with these changes, took 2,874 s (47.9 minutes),
+against 4,711 s for af9540e.
+
+Looked at and left
+------------------
+
+The top's flow reads only the engine's LEF and its slow and fast Liberty, while CI's engine
+step also writes the typical view and the engine's GDS before the top's step starts. In run
+``release-1.0.1-rebuild`` the engine's final SPEF was written at 05:03:29, its GDS at
+05:03:38, and its slow, fast and typical Liberty at 05:03:44, 05:03:53 and 05:05:47 (the
+files' times; the last session waited for a make job), about 15 s a session. Taking the
+typical view and the GDS off the top's path would save well under a minute, so it was not
+made.
+
+The rest of the path is the layouts' own stages and the sign-off's routing check of the
+top. Shortening it means another floorplan or flow for a level (the top started on early
+engine views, for instance), which changes the layouts and calls for a new sign-off, or a
+faster routing check, which is the sign-off's own. Neither was tried. The critical path
+therefore stays near 35 minutes by the stage times (not timed on a clean clone), against the
+aim of 30; of the three attempts that the aim allows, only the first has been made.
+
+On another machine
+------------------
+
+Run ``release-1.0.1-repeat`` built the release on a machine of 15 cores at 2.0 GHz, which
+took about twice the time for every stage: the engine's views after 29 minutes and the top's
+GDS after 53, against 15.4 and about 25 in run ``release-1.0.1-rebuild``, and 92 minutes for
+the top's whole sign-off run against 36 for its release run there. CI was not timed on that machine; by those stage
+times its critical path there would be well over an hour.

@@ -1,6 +1,11 @@
 Release 1.0.1 build
 ===================
 
+This first build of release 1.0.1 failed two items, both mended since: the late change's
+rerouted nets (``runs/eco-held-wires.rst``) and the hand-off SDC check
+(``runs/handoff-sdc.rst``). The release was built again from commit 921653b in run
+``release-1.0.1-rebuild``, whose layouts of both levels equal this build's file for file.
+
 One ``make signoff`` on a clean clone of commit 1dad12d with an empty build folder, at 8
 threads with two make jobs (``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record``), started
 at 01:04 and ended at 03:38 (155 minutes), with ``signoff: 3 of 12 steps failed``. It holds every change since release 1.0: the steady workload

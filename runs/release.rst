@@ -1,6 +1,12 @@
 Release: one make signoff from a clean checkout, and the release runs
 =====================================================================
 
+This is release 1.0's record, of commit d91f88c. Release 1.0.1 was built and signed off in
+run ``release-1.0.1-rebuild`` (``runs/release-1.0.1-rebuild.rst``), from commit 921653b,
+with the same command; that record gives its whole runs and project checks, and the README
+its figures. Its release runs and hand-off views are in run ``release-1.0.1-repeat``
+(``runs/release-1.0.1-repeat.rst``), the same commit built again on another machine.
+
 A clean clone of commit d91f88c with an empty build folder, on this machine's 15 cores with
 nothing else running::
 

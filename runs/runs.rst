@@ -446,6 +446,58 @@ stage was not reached.
      - \-
      - \-
 
+   * - `release-1.0.1-rebuild`_
+     - dmt_engine (one make signoff, clean clone of 921653b)
+     - GDS, whole sign-off PASS
+     - 71,483
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - 12,019
+   * - `release-1.0.1-rebuild`_
+     - dmt_tx (same run)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +1.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - \-
+     - 0
+     - 4,952
+   * - `release-1.0.1-rebuild`_
+     - dmt_engine_eco (same run)
+     - GDS, whole sign-off PASS (1,086 nets rerouted)
+     - 527 added, 127 removed
+     - +3.5 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 0
+     - \-
+   * - `release-1.0.1-rebuild`_
+     - dmt_tx_eco (same run)
+     - GDS, whole sign-off PASS
+     - 24,988
+     - +1.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - \-
+     - 0
+     - 4,952
+
+   * - `release-1.0.1-repeat`_
+     - dmt_engine and dmt_tx (clean clone of 243f27a on another machine)
+     - GDS, record runs PASS, release runs in the run's record
+     - 71,483 / 24,988
+     - +3.5 / +1.8 (sign-off)
+     - 0
+     - +3.8 / +9.8 (sign-off)
+     - \-
+     - 0
+     - 12,019 / 4,952
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
@@ -467,3 +519,5 @@ stage was not reached.
 .. _scan-stitch: scan-stitch.rst
 .. _release-1.0.1: release-1.0.1.rst
 .. _eco-held-wires: eco-held-wires.rst
+.. _release-1.0.1-rebuild: release-1.0.1-rebuild.rst
+.. _release-1.0.1-repeat: release-1.0.1-repeat.rst
