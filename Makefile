@@ -276,7 +276,10 @@ place: $(addsuffix -place,$(LEVELS))
 #
 # The critical path is the engine's layout, the top's layout and the top's
 # timing run, so the layouts take 8 threads (both levels came out the same at
-# 4 and 8) and every step off that path runs at a lower priority.
+# 4 and 8) and every step off that path runs at a lower priority, the
+# function checks too. The top's synthesis starts at once, and its layout
+# starts on the engine's LEF and slow and fast views: the engine's GDS, which
+# only the top's GDS reads, and its typical view are made beside it.
 CI_JOBS ?= 7
 CI_FLOW_THREADS ?= 8
 CI_LOW = nice -n 10
@@ -292,10 +295,19 @@ ci: build/.ready
 ci-model:
 	python3 -m pytest -q model
 
-ci-flow-dmt_engine: build/.ready
+ci-engine-views: build/.ready
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) $(dmt_tx_FLOORPLAN_INPUTS)
+
+ci-flow-dmt_engine: ci-engine-views
 	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_engine/final.gds views
 
-ci-flow-dmt_tx: ci-flow-dmt_engine
+ci-top-synth: build/.ready
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_tx/synth.v
+
+ci-top-final: ci-top-synth ci-engine-views
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_tx/final.odb
+
+ci-flow-dmt_tx: ci-top-final ci-flow-dmt_engine
 	$(MAKE) THREADS=$(CI_FLOW_THREADS) build/dmt_tx/final.gds
 
 ci_priority_dmt_engine = $(CI_LOW)
@@ -304,7 +316,7 @@ ci_priority_dmt_engine = $(CI_LOW)
 # gets its own.
 define ci_level
 ci-function-$(1): build/.ready
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(1)
+	$(CI_LOW) signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(1)
 
 ci-finish-$(1): ci-flow-$(1)
 	$(CI_LOW) $(MAKE) build/$(1)/finish_timing.done
@@ -329,7 +341,7 @@ ci-feed: ci-flow-dmt_tx
 ci-checks: ci-flow-dmt_tx
 	$(CI_LOW) $(MAKE) checks check-scan VT_STAGE=final
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) ci-engine-views ci-top-synth ci-top-final
 
 # SIGN-OFF
 # Every level from its RTL to GDS and the late change's ECO on the engine,
