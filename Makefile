@@ -275,13 +275,14 @@ place: $(addsuffix -place,$(LEVELS))
 # signoff/pending lists leaves a run open, and any other fails it.
 #
 # The critical path is the engine's layout, the top's layout and the top's
-# timing run, so the layouts take 8 threads (both levels came out the same at
-# 4 and 8) and every step off that path runs at a lower priority, the
+# timing run, so the layouts take 14 of the 15 cores (both levels' final DEF
+# and GDS came out the same at 4, 8 and 14 threads) and every step off that
+# path runs at a lower priority, the
 # function checks too. The top's synthesis starts at once, and its layout
 # starts on the engine's LEF and slow and fast views: the engine's GDS, which
 # only the top's GDS reads, and its typical view are made beside it.
 CI_JOBS ?= 7
-CI_FLOW_THREADS ?= 8
+CI_FLOW_THREADS ?= 14
 CI_LOW = nice -n 10
 CI_LAYOUT = lock,placement,macros,grid
 CI_TIMING = routing,sdc,constrained,exceptions,slack
