@@ -52,17 +52,32 @@ sign-off runs, ran beside the release runs at a lower priority, with the same co
 Release runs
 ------------
 
-``signoff run --release`` on each configuration, one at a time, in a checkout of 243f27a
-that reads this build folder and compares with the committed ``runs/signoff.csv``:
+``signoff run --release`` on each configuration, one at a time, in a checkout that reads
+this build folder, has the locked copies beside it, and compares with the committed
+``runs/signoff.csv``. The late change's top ran first, in a checkout of 243f27a; the other
+three ran in a later session, in a checkout of d016f8d, whose layout scripts, constraints,
+configurations and record are those of 243f27a (the commits between change documents
+only), so they judged the same layouts against the same record:
 
-::
+==============  ============================================================  ==============
+configuration   verdict (last line), lock and record                          time
+==============  ============================================================  ==============
+dmt_tx_eco      SIGNOFF PASS dmt_tx_eco: 30 passed; not applicable: frozen,   12:22 to 14:07
+                antenna, rebuilt, faults; lock 1 of 1, record 21 of 21        (105 min)
+dmt_engine_eco  SIGNOFF PASS dmt_engine_eco: 30 passed; not applicable:       15:50 to 16:20
+                antenna, rebuilt, levels, faults; lock 1 of 1, record 17      (29 min)
+                of 17
+dmt_engine      SIGNOFF PASS dmt_engine: 29 passed; not applicable: frozen,   16:20 to 16:44
+                antenna, rebuilt, levels, faults; lock 2 of 2, record 17 of   (24 min)
+                17
+dmt_tx          SIGNOFF PASS dmt_tx: 30 passed; not applicable: frozen,       16:44 to 18:05
+                antenna, rebuilt, faults; lock 2 of 2, record 21 of 21        (80 min)
+==============  ============================================================  ==============
 
-   SIGNOFF PASS dmt_tx_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   PASS  record       21 of 21 items passed, 0 s
-
-``dmt_tx_eco`` ran from 12:22 to 14:07 (105 minutes; the lock passed, as did the record's 21 figures), beside the project's checks. The release runs of
-``dmt_engine_eco``, ``dmt_engine`` and ``dmt_tx`` were not made on this machine: at this
-machine's pace they take about 30, 30 and 92 minutes, and the time left did not allow them.
+``dmt_tx_eco`` ran beside the project's checks; the other three ran with nothing else but a
+build of both levels at 14 threads and nice 19 (``runs/ci-time.rst``), which wrote to a
+build folder of its own. Each release run compared every one of its record's figures and
+found it within its bar.
 
 Project checks
 --------------
@@ -121,7 +136,4 @@ What was not run
 
 - The late change's top's whole run with ``--record`` (stopped after three minutes, as
   above); its release run stands in its place and compares with the committed record.
-- The release runs of ``dmt_engine_eco``, ``dmt_engine`` and ``dmt_tx`` on this machine. The
-  latter two passed on the previous machine (run ``release-1.0.1-rebuild``), whose logs are
-  lost; ``dmt_engine_eco`` has not had a release run on either machine.
 - CI, on a clean clone (``runs/ci-time.rst``).

@@ -489,7 +489,7 @@ stage was not reached.
 
    * - `release-1.0.1-repeat`_
      - dmt_engine and dmt_tx (clean clone of 243f27a on another machine)
-     - GDS, record runs PASS, release runs in the run's record
+     - GDS, record runs PASS, four release runs PASS
      - 71,483 / 24,988
      - +3.5 / +1.8 (sign-off)
      - 0
