@@ -497,6 +497,17 @@ stage was not reached.
      - \-
      - 0
      - 12,019 / 4,952
+   * - `ci-time`_
+     - dmt_engine and dmt_tx at 14 threads (a build of 63a7ce8, and CI on a clean clone of
+       6349963)
+     - GDS, the same final DEF and GDS as the release build at 8 threads
+     - 71,483 / 24,988
+     - +3.5 / +1.8 (the same layouts)
+     - 0
+     - +3.8 / +9.8 (the same layouts)
+     - \-
+     - 0
+     - 12,019 / 4,952
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -521,3 +532,4 @@ stage was not reached.
 .. _eco-held-wires: eco-held-wires.rst
 .. _release-1.0.1-rebuild: release-1.0.1-rebuild.rst
 .. _release-1.0.1-repeat: release-1.0.1-repeat.rst
+.. _ci-time: ci-time.rst
