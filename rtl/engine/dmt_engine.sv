@@ -76,16 +76,17 @@ module dmt_engine
     .rst_sync_n  (ready_enable)
   );
 
-  dmt_xdomain_guard u_guard (
-    .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
-    .ring_side_ready (main_rst_in_ring_n),
-    .receive_enable  (receive_enable)
-  );
-
   // Either reset clears both ends of every crossing.
   assign main_pair_rst_n = rst_sync_n & ring_rst_in_main_n;
   assign ring_pair_rst_n = ring_rst_sync_n & main_rst_in_ring_n;
+
+  // Receivers of ring-domain toggles open only once the ring end has cleared.
+  dmt_xdomain_guard u_guard (
+    .clk             (clk),
+    .rst_sync_n      (main_pair_rst_n),
+    .ring_side_ready (ring_pair_rst_n),
+    .receive_enable  (receive_enable)
+  );
 
   // RING NODE
   logic [COEF_WIDTH*TAPS-1:0] coef_shadow;

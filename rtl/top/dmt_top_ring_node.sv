@@ -297,8 +297,8 @@ module dmt_top_ring_node
 
   dmt_xdomain_guard u_guard (
     .clk             (main_clk),
-    .rst_sync_n      (main_rst_sync_n),
-    .ring_side_ready (main_rst_in_ring_n),
+    .rst_sync_n      (main_end_rst_n),
+    .ring_side_ready (ring_end_rst_n),
     .receive_enable  (receive_enable)
   );
 
