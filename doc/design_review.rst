@@ -203,13 +203,13 @@ The fixed plan was reviewed again in the same way, and six more cases were found
        itself and a further apply while busy.
      - top runs reset_ring and coef_change
    * - 4
-     - A short rst_n pulse let an old ring request execute again, because the ring end of a
-       pair is cleared only at a later ring edge.
+     - A short pulse of either reset let an old ring request execute again, because the
+       ring end of a pair is cleared only at a later ring edge.
      - serious
      - Both ends of every pair are cleared by either reset, and main-domain receivers of
-       ring toggles are enabled only once a synchronized ready level shows the ring end
-       cleared.
-     - top run reset_main, engine run reset_main
+       ring toggles are enabled only once the ring end's clear, synchronized by flops that
+       either reset clears, shows the ring end cleared.
+     - top runs reset_main and reset_ring, engine runs reset_main and reset_ring
    * - 5
      - sym_apply changed the filter's coefficients in the middle of an earlier symbol still
        in the pipeline.

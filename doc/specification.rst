@@ -561,14 +561,20 @@ end of a pair is cleared by its own domain's reset and by the other domain's res
 into its domain through a reset synchronizer, so a reset of either side clears both ends.
 
 One hazard remains, a main-domain receiver of a toggle sent from the ring domain. After a
-short rst_n the main end leaves reset before the ring end has seen the reset and cleared
-its toggle. The ring domain's copy of rst_n is therefore exported as ``ring_side_ready``,
-the main domain synchronizes it with three flops reset by rst_n (``dmt_xdomain_guard``),
-and every such receiver is enabled only while that level is high. rst_n pulls
-ring_side_ready low asynchronously, and the ring end is cleared before it rises again, so
-the receiver never sees a stale toggle. The other directions need no guard, because the
-slow side is released after the fast side has cleared, but both ends are still cleared by
-either reset. Both levels use the same guard.
+short pulse of either reset, even one that no ring_clk edge sees, the main end leaves reset
+before the ring end has seen the reset and cleared its toggle. The ring end's clear (both
+resets synchronized into the ring domain) is therefore exported as ``ring_side_ready``. The
+main domain synchronizes it with three flops cleared by the main end's clear
+(``dmt_xdomain_guard``), and every such receiver is enabled only while that level is high.
+Either reset pulls ring_side_ready low asynchronously and clears the three flops, and
+ring_side_ready rises only after the ring end has cleared, so the receiver never sees a stale
+toggle. This holds because both copies of a reset stand together beside the pins of their
+level, so they see the same pulse within a small fraction of a main cycle. ring_side_ready is
+the product of two synchronizer outputs and can glitch only when one reset asserts as the
+other releases, and that assertion also clears the three flops. Toggles sent the other way
+need no guard, because their receivers in the ring domain are released at the second
+ring_clk edge after the rise, long after the main end has cleared. Both levels use the same
+guard.
 
 Sticky status flags are held in the main domain and read through ``dmt_sync`` in the ring
 domain. Their clears cross the other way as request toggles. Multi-bit values (the clip
