@@ -74,9 +74,11 @@ it.
 * A command that reaches the main domain completes later. The host reads CONTROL bit 2
   (command busy) clear before the next top command, TAB_CMD bit 0 clear before the next
   table command, and CONTROL bit 1 (apply busy) clear before writing beyond the top after
-  an apply. Anything sent while busy is refused, and the refused bits show it. COEF writes
-  for the next change may follow as soon as apply busy has cleared, because every engine's
-  apply frame has taken its copy by then.
+  an apply. Anything sent while busy is refused, and the refused bits show it. The
+  exception is a span that starts at the top node (opcode 3 or 5 at hop 0), which executes
+  there and in every node of its span and is never refused, so the host starts spans at
+  node 1 or later. COEF writes for the next change may follow as soon as apply busy has
+  cleared, because every engine's apply frame has taken its copy by then.
 * Configure after rst_n. rst_n resets run, words per symbol, the coefficients in use and
   the main-domain flags, and keeps the ring registers and the tables. After rst_n the host
   waits until command busy and every TAB_CMD busy read 0, then writes every COEF register,
@@ -106,7 +108,8 @@ Clocks and resets
   shift mode, where it bypasses the reset synchronizers and puts scan_clk on both trees.
 * rst_n and ring_rst_n are independent and may be asserted at any time. Registers reset
   synchronously, so the clock of each domain must run while its reset is asserted and for
-  at least three cycles after it rises.
+  at least three cycles after it rises. A pulse of either reset of any width, even one that
+  no clock edge sees, resets its domain as a long one does.
 * In shift mode scan_clk reaches every engine at both its clk and ring_clk pins. The
   engine's layout keeps 80 ps more hold margin on every path between its two trees at
   every corner, so a parent must keep each engine's ring_clk pin within 80 ps of its clk

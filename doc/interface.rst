@@ -124,6 +124,9 @@ DAC lanes
   complement, and dac_b is laid out the same way.
 * dac_sof[k] is high with beat 0 of every symbol in slot k, real or zero. dac_valid is high
   while any slot is between its beat 0 and its beat 35.
+* dac_sof[k] can be high only in cycles 36n + 9k + 2 after the first clk edge after rst_n
+  rises, cycles numbered by the DAC interface's sampling edge (one cycle later when the
+  reset synchronizer resolves late).
 * Beats come out exactly four cycles after the engine's smp_data port carries them. In every
   other cycle a slot's samples are 0, and the lanes are 0 while rst_n is asserted.
 
@@ -197,7 +200,8 @@ ring-domain registers to the values shown, and rst_n clears the main-domain flag
   if busy was high and cleared otherwise, so it shows whether the last command was taken.
 * A command runs in three consecutive cycles that the datapath leaves free (see the
   specification, Tables). In a running lane it completes within one frame of reaching the
-  main domain, and while stopped at once.
+  main domain, and while stopped at once. TAB_CMD busy reads clear within ten ring cycles
+  of the ring_clk edge at which the command's byte 3 passes the engine's node.
 * STATUS flags are sticky in the main domain and read through synchronizers. Writing 1 to a
   bit sends a clear for that flag.
 
@@ -239,8 +243,8 @@ The top's node is at position 0. The same rules for widths and unlisted addresse
    * - 0x03
      - CLIPS
      - r, w
-     - 0
-     - read: the clip count's last snapshot. Writing any value takes a new snapshot
+     - 0 (ring_rst_n)
+     - read: the clip count's last snapshot. Writing any value takes a new snapshot (see Commands at the top for the samples it holds). rst_n clears the count but not the last snapshot
    * - 0x04
      - INFO
      - r
@@ -252,6 +256,11 @@ The top's node is at position 0. The same rules for widths and unlisted addresse
   and a CLIPS write. command busy is high from an accepted command until the main domain's
   acknowledge has come back, and while the main domain is in reset. The acknowledge comes
   once the command has taken effect, for a WPS write once the splitter uses the new values.
+* A command reaches the main domain through a two-flop synchronizer and acts at the fourth
+  clk edge after the ring_clk edge at which its frame's byte 3 passes the top node (the
+  fifth when the synchronizer resolves late), and the scheduler sees a start or a stop one
+  edge later. command busy reads clear within six ring cycles of that ring_clk edge, for a
+  WPS write too.
 * A command written while command busy is high, which includes the main domain being in
   reset, is refused. It has no effect and sets refused. An apply written while the main
   domain is in reset is refused the same way. A WPS write that reaches the main domain while
@@ -267,7 +276,8 @@ The top's node is at position 0. The same rules for widths and unlisted addresse
 * apply busy is high from an accepted apply until the scheduler has run the apply round
   (see the specification, Configuration ring). Applies do not wait for command busy.
 * STATUS bit 2 is set when the node refuses a frame, or a further apply, while apply busy.
-  Writing 1 to it clears it at once. Clears of bits 0 and 1 are commands.
+  Writing 1 to it clears it at once, also when the clear of bit 0 or 1 in the same write is
+  refused. Clears of bits 0 and 1 are commands.
 
 
 Where requests meet
@@ -328,9 +338,13 @@ Coefficients and apply
        uses the copy that those frames took.
    * - Apply round meeting a zero round
      - The zero frames carry the apply, and the switch point is the same.
-   * - Any write beyond the top node (a COEF write among them) while apply busy
+   * - A write that the top node passes on while apply busy, a COEF write among them
+       (opcode 1, 3 or 5 with hop above 0, or opcode 4)
      - Refused. The frame leaves the top node with opcode 14 and executes nowhere, and STATUS
        bit 2 is set.
+   * - A span that starts at the top node (opcode 3 or 5 at hop 0) while apply busy
+     - It executes there and in every node of its span and is never refused, so a host
+       starts spans at node 1 or later.
    * - A further apply while apply busy
      - No effect, and STATUS bit 2 is set.
    * - Apply while the top's main domain is in reset
@@ -377,10 +391,11 @@ Commands at the top
        #. The acknowledge follows, command busy clears and bs_ready rises again (unless both
           values are 0).
 
-       Words already in the engine buffers, links and symbol stores stay. Complete symbols
-       among them play at the next start, and the scheduler's enabled subbands follow the
-       new values from then on. Words of a pair that was only partly delivered are not
-       withdrawn, so the host changes WPS only at a pair boundary.
+       Words already in the engine buffers, links and symbol stores stay, and the
+       scheduler's enabled subbands follow the new values from then on. The host changes
+       WPS only while the lane is stopped and drained. With symbols still stored, the
+       outcome of a change is free. They may never play, and a start can then wait until a
+       stop or rst_n.
    * - Command while command busy or while the top's main domain is in reset
      - Refused, CONTROL bit 3 is set. An apply is not a command and is refused only while
        apply busy or in reset.
@@ -394,8 +409,12 @@ Commands at the top
        short is checked again (see the specification, Underrun and the zero round).
    * - Clear of a STATUS flag in the cycle in which it is set again
      - The flag stays set.
-   * - Clear of the clip count while samples are clipped
-     - Samples clipped within four cycles of the clear may or may not be counted.
+   * - Clear or snapshot of the clip count while samples are clipped
+     - A clear removes the samples clipped in DAC cycles up to the second clk edge after the
+       ring_clk edge at which its frame's byte 3 passes the top node, and counts every later
+       one. A snapshot holds exactly the samples clipped in DAC cycles up to the last clk
+       edge before that ring_clk edge. Either moves one cycle later when the synchronizer
+       resolves late.
    * - CLIPS read while a snapshot is in flight
      - Returns the previous snapshot.
 

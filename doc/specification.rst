@@ -154,8 +154,9 @@ Data flows through the engine in this order:
    each 64-bit word of the symbol store.
 #. Symbol store, one fakeregfile_64x64 (1R1W). A symbol uses at most 16 words, so the store
    is run as four 16-word slots. One is read while up to three fill, which lets the link run
-   a whole symbol ahead and rides out gaps of about 30 cycles in the bit stream at maximum
-   loading.
+   a whole symbol ahead. At maximum loading, once the stream has filled the stores, the lane
+   rides out a gap of up to 30 cycles in the bit stream, and another after at least 300
+   cycles of full-rate stream.
 #. Loading and pre-emphasis tables, two fakeram_32x46 (single port).
 #. Bit unpacker and QAM mapper, 0 to 32 bits a cycle, Gray-coded square or rectangular
    constellations up to 256-QAM.
@@ -446,7 +447,8 @@ Then, sample by sample::
     dac_b = clip(v_lo - v_hi)
 
 A subband at 0 words per symbol contributes 0. The top keeps a clip count, a 16-bit
-saturating count of clipped samples on both lanes, which the ring can snapshot and clear.
+saturating count of the clipped samples of lane a and of lane b, so a sample position
+clipped on both lanes counts twice. The ring can snapshot and clear it.
 
 DAC lanes
 ---------
@@ -511,16 +513,18 @@ engines with opcode 3 at hop 5 and all eight with opcode 5 at hop 1.
 Top node and apply
 ------------------
 
-The top node can refuse. While its refuse input is high, every write it passes on to
-another node (opcode 1 or 3 or 5 with hop above 0, and any opcode 4) leaves as opcode 14,
-executes nowhere, and sets the write-refused status flag.
+The top node can refuse. While its refuse input is high, a frame of opcode 1, 3 or 5 with
+hop above 0, or of opcode 4, leaves as opcode 14 with the field it would otherwise have
+carried on (hop - 1, or the span's count), executes nowhere, and sets the write-refused
+status flag. A span that starts at the top node (opcode 3 or 5 at hop 0) executes there and
+in every node of its span and is never refused, so a host starts spans at node 1 or later.
 
 Ring registers are shadows of what the main domain uses. A coefficient write updates the
 engine's shadow and sends a request to its main domain, which copies all shadows into the
 staged copy and acknowledges. An apply (the top's apply command) works in four steps:
 
-#. The top node sets apply busy and from then on refuses every write beyond itself, and a
-   further apply.
+#. The top node sets apply busy and from then on refuses the frames above, and a further
+   apply.
 #. It waits 16 ring cycles. A write that left the top node ahead of the apply executes in
    the farthest engine, eight nodes on, at most four ring cycles after the apply executed at
    the top, because a frame is four bytes long and each node adds one cycle. The engine's
