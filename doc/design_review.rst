@@ -199,8 +199,8 @@ The fixed plan was reviewed again in the same way, and six more cases were found
      - serious
      - A staged copy in each engine's main domain, updated by handshake after every
        coefficient write and untouched by ring_rst_n. Apply moves it to the applied copy.
-       The top node waits 16 ring cycles, reports apply busy, and refuses every write beyond
-       itself and a further apply while busy.
+       The top node waits 16 ring cycles, reports apply busy, and refuses every write that
+       it passes on, but for a span that starts at itself, and a further apply while busy.
      - top runs reset_ring and coef_change
    * - 4
      - A short pulse of either reset let an old ring request execute again, because the
