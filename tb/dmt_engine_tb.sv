@@ -1295,6 +1295,7 @@ module dmt_engine_tb;
         ring_after_reset("after ring_rst_n, even");
         apply_on(F_START, C_E);
         repeat (3 * FRAME) @(posedge clk);
+        short_ring_resets();
         stop_traffic();
       end
     join
@@ -1309,6 +1310,114 @@ module dmt_engine_tb;
     expect_read(TAB_DATA1, 16'h0000, {what, ": TAB_DATA1"});
     expect_read(TAB_CMD, 16'h0000, {what, ": TAB_CMD"});
     expect_read(STATUS, 16'h0000, {what, ": STATUS"});
+  endtask
+
+  // SHORT RING RESETS
+  // ring_rst_n pulses between two ring_clk edges. The ring domain still resets, but its ends of
+  // the crossings clear only at the next edge, after the main ends may have left reset.
+  localparam realtime PULSE = 0.5ns;
+
+  // Posts a unicast write and returns at the edge at which the node takes its byte 3: byte 0
+  // goes onto ring_in at the first edge and the node takes it at the second.
+  task automatic post_taken(input logic [7:0] address, input logic [15:0] data);
+    int frame_number;
+    host.idle_until_sent();
+    @(posedge ring_clk);
+    #(DRIVE);
+    host.post(4'd1, 4'd0, address, data, frame_number);
+    repeat (5) @(posedge ring_clk);
+  endtask
+
+  // Called at a ring edge. The host starts again three ring cycles after the rise.
+  task automatic short_ring_reset(input realtime delay);
+    #(delay);
+    ring_rst_n = 1'b0;
+    host.discard();
+    #(PULSE);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // A command cut this way is abandoned. Busy must clear and then stay clear for longer than
+  // a command takes to run and be acknowledged. A busy that stays set ends the run, since no
+  // table command can follow.
+  task automatic cut_table_command(input logic [15:0] command, input string what);
+    logic [15:0] data;
+    int clear_reads;
+    post_taken(TAB_CMD, command);
+    short_ring_reset(1.0ns);
+    clear_reads = 0;
+    for (int poll = 0; poll < 8 && clear_reads < 5; poll++) begin
+      read(TAB_CMD, data);
+      if (data[0] === 1'b0) begin
+        clear_reads = clear_reads + 1;
+      end else if (clear_reads != 0) begin
+        fail($sformatf("%s: TAB_CMD busy again with no command, reads %h", what, data));
+        finish();
+      end
+    end
+    if (clear_reads < 5) begin
+      fail($sformatf("%s: TAB_CMD reads %h long after a short ring_rst_n", what, data));
+      finish();
+    end
+    ring_after_reset(what);
+  endtask
+
+  // One entry written while running, from the given table set
+  task automatic running_entry(input int k, input int table_set, input string what);
+    logic [22:0] entry;
+    entry = table_mem[table_set * 128 + k];
+    table_states.push_back(table_set);
+    tables_issued = table_states.size() - 1;
+    write(TAB_DATA0, data0_of(entry));
+    write(TAB_DATA1, data1_of(entry));
+    write(TAB_ADDR, 16'(k));
+    write(TAB_CMD, 16'h0001);
+    wait_table_idle();
+    tables_done = tables_issued;
+    expect_read(TAB_CMD, 16'h0000, {what, ": TAB_CMD after the write"});
+    check_entry(k, entry, what);
+  endtask
+
+  // Pulse starts: 1 ns after the edge that takes a TAB_CMD write, 0.4 ns after the edge that
+  // follows one that takes a COEF write, and 0.5 ns after an edge with nothing in flight.
+  task automatic short_ring_resets();
+    logic [22:0] entry;
+
+    // A applied and B staged, then a COEF write of the value it holds, the last of an odd
+    // count since the last reset, cut one edge later. B stays staged, and A runs until the
+    // apply.
+    write_coefs(C_A);
+    apply_on(F_START, C_A);
+    write_coefs(C_B);
+    post_taken(COEF0 + 8'd1, 16'(coef_mem[C_B * 8 + 1]));
+    @(posedge ring_clk);
+    short_ring_reset(0.4ns);
+    ring_after_reset("COEF write cut by a short ring_rst_n");
+    repeat (2 * FRAME) @(posedge clk);
+    apply_on(F_START, C_B);
+
+    // B applied and A staged at an odd count, with nothing in flight
+    write_coefs(C_A);
+    if (TAPS % 2 == 0) write(COEF0, 16'(coef_mem[C_A * 8]));
+    repeat (40) @(posedge ring_clk);
+    short_ring_reset(0.5ns);
+    ring_after_reset("short ring_rst_n with A staged");
+    repeat (2 * FRAME) @(posedge clk);
+    apply_on(F_START, C_A);
+
+    // a table read cut as the first command since the reset, and a write as the third
+    write(TAB_ADDR, 16'(EDITED[0]));
+    cut_table_command(16'h0002, "table read cut by a short ring_rst_n");
+    running_entry(EDITED[0], T_EDIT1, "write after a cut read");
+    entry = table_mem[T_TYP * 128 + EDITED[0]];
+    write(TAB_DATA0, data0_of(entry));
+    write(TAB_DATA1, data1_of(entry));
+    table_states.push_back(T_TYP);
+    tables_issued = table_states.size() - 1;
+    cut_table_command(16'h0001, "table write cut by a short ring_rst_n");
+    running_entry(EDITED[0], T_TYP, "write after a cut write");
+    repeat (3 * FRAME) @(posedge clk);
   endtask
 
   task automatic test_backpressure();
