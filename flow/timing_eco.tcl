@@ -93,10 +93,14 @@ global_route -start_incremental
 # HOLD CELLS THAT SETUP CAN'T AFFORD
 # Hold repair ahead of routing pads some paths for clock arrivals that the
 # routed wires move, the bit stream's port paths most. Where such a path now
-# misses setup, its hold cells are taken out one at a time, as long as its
-# hold keeps the margin and the cost of one more cell at every corner.
+# misses setup, its hold cells are taken out one at a time, as long as every
+# path through the cell keeps the hold margin and the cost of one more cell
+# at every corner.
 set hold_cell_delay 18.0
+set delay_cell [lindex [get_lib_cells */$::env(TIMING_ECO_DELAY_CELL)] 0]
+set delay_cell_cost 40.0
 set removed 0
+set moved 0
 set merged {}
 proc hold_cells_on {pin} {
     set_mode func
@@ -111,6 +115,106 @@ proc hold_cells_on {pin} {
     }
     return $cells
 }
+
+# The worst slack of the paths through a pin, over every mode and corner.
+proc through_slack {pin side} {
+    set worst 1e30
+    foreach mode {shift func} {
+        set_mode $mode
+        foreach scene [scenes_of $mode] {
+            foreach path [find_timing_paths -path_delay $side -through [get_pins $pin] -scenes $scene] {
+                set worst [expr {min($worst, [get_property $path slack])}]
+            }
+        }
+    }
+    set_mode func
+    return $worst
+}
+
+proc path_pins {path} {
+    set pins {}
+    foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+    }
+    return $pins
+}
+
+proc take_out {name} {
+    global block merged removed
+    set inst [$block findInst $name]
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+            lappend merged [[$term getNet] getName]
+        }
+    }
+    remove_buffers $name
+    incr removed
+}
+
+# The input pins of a short path's own branch, past its clock pin: those off
+# the long path's pins before it joins them for the last time ahead of the
+# hold cell, or, for a short path that runs along the long one from its start
+# to the cell, those after it parts from them. Empty where it has neither.
+proc branch_pins {short long cell} {
+    set own {}
+    set passed 0
+    foreach pin [lrange $short 1 end] {
+        set on [expr {$pin in $long}]
+        if {!$passed && [string match "$cell/*" $pin]} {
+            if {[llength $own]} {
+                return $own
+            }
+            set passed 1
+        }
+        set input [expr {[get_property [get_pins -quiet $pin] direction] eq "input"}]
+        if {!$passed && $on} {
+            set entered 1
+        }
+        if {!$passed && !$on && $input} {
+            if {[info exists entered]} {
+                set own {}
+                unset entered
+            }
+            lappend own $pin
+        }
+        if {$passed && !$on && $input} {
+            lappend own $pin
+        }
+    }
+    return $own
+}
+
+# Hold paths through a cell that would miss the margin without it, each with
+# the pin of its own branch that has the most setup slack. An empty name
+# stands for a path without a branch of its own.
+proc short_branches {cell long} {
+    global hold_margin hold_cell_delay
+    set branches {}
+    set setup {}
+    foreach mode {shift func} {
+        set_mode $mode
+        foreach scene [scenes_of $mode] {
+            set paths [find_timing_paths -path_delay min -through [get_pins $cell/A] -scenes $scene \
+                -slack_max [expr {$hold_margin + $hold_cell_delay}] -endpoint_path_count 20 -group_path_count 200]
+            foreach path $paths {
+                set best ""
+                foreach pin [branch_pins [path_pins $path] $long $cell] {
+                    if {![dict exists $setup $pin]} {
+                        dict set setup $pin [through_slack $pin max]
+                        set_mode $mode
+                    }
+                    if {$best eq "" || [dict get $setup $pin] > [dict get $setup $best]} {
+                        set best $pin
+                    }
+                }
+                dict set branches $best 1
+            }
+        }
+    }
+    set_mode func
+    return [dict keys $branches]
+}
+
 dict for {pin slack} $setup_misses {
     if {[get_pins -quiet $pin] eq ""} {
         continue
@@ -119,27 +223,46 @@ dict for {pin slack} $setup_misses {
         if {[endpoint_slack $pin max] >= $setup_margin} {
             break
         }
-        if {[endpoint_slack $pin min] - $hold_cell_delay < $hold_margin} {
-            break
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
+        if {[$block findInst $name] eq "NULL"} {
             continue
         }
-        foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
-                lappend merged [[$term getNet] getName]
+        if {[through_slack $name/A min] - $hold_cell_delay >= $hold_margin} {
+            take_out $name
+            continue
+        }
+
+        # A shorter path that shares the cell gets delay cells on its own
+        # branch, as many as it needs for the cell to go, while that branch
+        # keeps its setup margin and the slow corner's cost of one more cell.
+        set_mode func
+        set long [path_pins [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -scenes slow] 0]]
+        set branches [short_branches $name $long]
+        puts "timing_eco: $name pads shorter paths at [expr {[llength $branches] ? $branches : {no pin of their own}}]"
+        if {"" in $branches || ![llength $branches]} {
+            break
+        }
+        foreach branch $branches {
+            set count 0
+            while {[through_slack $branch min] - $hold_cell_delay < $hold_margin
+                    && [through_slack $branch max] - $delay_cell_cost >= $setup_margin
+                    && $count < $::env(TIMING_ECO_DELAY_LIMIT)} {
+                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $branch] \
+                    -buffer_name eco_hold -net_name eco_hold_net
+                incr count
+                incr moved
             }
         }
-        remove_buffers $name
-        incr removed
+        if {[through_slack $name/A min] - $hold_cell_delay < $hold_margin} {
+            break
+        }
+        take_out $name
     }
     puts [format "timing_eco: %s now %.2f ps setup, %.2f ps hold" $pin [endpoint_slack $pin max] [endpoint_slack $pin min]]
 }
 set setup_misses [misses max $setup_margin]
 set hold_misses [misses min $hold_margin]
-puts [format "timing_eco: %d hold cells taken out; %d setup and %d hold endpoints left below the margins" \
-    $removed [dict size $setup_misses] [dict size $hold_misses]]
+puts [format "timing_eco: %d hold cells taken out, %d delay cells on shorter branches; %d setup and %d hold endpoints left below the margins" \
+    $removed $moved [dict size $setup_misses] [dict size $hold_misses]]
 
 # Setup misses are left to the resizer, without pin swaps or clones, and
 # without removing the hold buffers that it would take for its own. Its
@@ -152,7 +275,6 @@ if {[dict size $setup_misses]} {
 # Hold misses get delay cells in front of the endpoint, one at a time, as long
 # as the endpoint keeps its setup margin. repair_timing -hold leaves a few
 # endpoints in every round, where these mend them.
-set delay_cell [lindex [get_lib_cells */$::env(TIMING_ECO_DELAY_CELL)] 0]
 set buffers 0
 dict for {pin slack} $hold_misses {
     if {[get_pins -quiet $pin] eq ""} {
@@ -225,7 +347,7 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -congestion_report_file $reports/timing_eco.congestion.rpt
 puts [format "timing_eco: %d hold cells taken out, %d delay cells added, %d cells resized, %d nets to route again" \
-    $removed $buffers $resized [dict size $changed]]
+    $removed [expr {$buffers + $moved}] $resized [dict size $changed]]
 
 # A routed block can stop the router with DRT-1231, a pin without an access
 # point, on nets that the edits never touched. Their wires are taken off too,
