@@ -443,8 +443,17 @@ set touched_names [dict create]
 foreach name $touched {
     dict set touched_names $name 1
 }
+# The repair may have rebuilt new cones, so the new cells are taken again as
+# every cell that is not an old one.
+set old_ids [dict create]
+foreach inst $old_insts {
+    dict set old_ids [$inst getId] 1
+}
 set new_boxes {}
-foreach inst $created {
+foreach inst [$block getInsts] {
+    if {[dict exists $old_ids [$inst getId]]} {
+        continue
+    }
     set box [$inst getBBox]
     lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
