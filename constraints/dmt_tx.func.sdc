@@ -92,6 +92,12 @@ set_max_delay 540.7 -ignore_clock_latency -from [get_ports rst_n] -to $engine_ma
 # the engines does not matter, since each clears only its own toggle ends.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -async_pins]
 set_max_delay 2300 -ignore_clock_latency -from [get_ports ring_rst_n] -to $engine_ring_resets
+# The main domain's receivers of ring toggles stay closed after a ring_rst_n
+# shorter than a ring cycle only if its two copies at the top see the pulse
+# less than a main period apart, so both are held to one main period, as
+# rst_n's are. The tighter bound takes these pins over from the one above.
+set ring_reset_copies [get_pins {u_clock_reset.u_ring_reset_sync.stage*/RESETN u_clock_reset.u_ring_reset_in_main.stage*/RESETN}]
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_copies
 # Asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
