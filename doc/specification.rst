@@ -571,14 +571,14 @@ resets synchronized into the ring domain) is therefore exported as ``ring_side_r
 main domain synchronizes it with three flops cleared by the main end's clear
 (``dmt_xdomain_guard``), and every such receiver is enabled only while that level is high.
 Either reset pulls ring_side_ready low asynchronously and clears the three flops, and
-ring_side_ready rises only after the ring end has cleared, so the receiver never sees a stale
-toggle. This holds because both copies of a reset stand together beside the pins of their
-level, so they see the same pulse within a small fraction of a main cycle. ring_side_ready is
-the product of two synchronizer outputs and can glitch only when one reset asserts as the
-other releases, and that assertion also clears the three flops. Toggles sent the other way
-need no guard, because their receivers in the ring domain are released at the second
-ring_clk edge after the rise, long after the main end has cleared. Both levels use the same
-guard.
+ring_side_ready rises only after the ring end has cleared, so the receiver never sees a
+stale toggle. This needs both copies of a reset to see its pulse less than a main cycle
+apart, so the constraints of each level hold both within one main period of the reset's pin
+(200 ps in the engine). ring_side_ready is the product of two synchronizer outputs and can
+glitch only when one reset asserts as the other releases, and that assertion also clears the
+three flops. Toggles sent the other way need no guard, because their receivers in the ring
+domain are released at the second ring_clk edge after the rise, long after the main end has
+cleared. Both levels use the same guard.
 
 Sticky status flags are held in the main domain and read through ``dmt_sync`` in the ring
 domain. Their clears cross the other way as request toggles. Multi-bit values (the clip
