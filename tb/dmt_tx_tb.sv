@@ -82,6 +82,7 @@ module dmt_tx_tb;
   logic scan_clk = 1'b0;
   bit scan_clock_on = 1'b0;     // scan_clk follows clk
   longint cycle = 0;
+  longint ring_cycle = 0;
   real period_ns;
   string test;
   bit trace = 1'b0;
@@ -106,6 +107,7 @@ module dmt_tx_tb;
   initial begin
     #1.713ns;
     forever begin
+      ring_cycle = ring_cycle + 1;
       ring_clk = 1'b1;
       #2.5ns;
       ring_clk = 1'b0;
@@ -638,6 +640,13 @@ module dmt_tx_tb;
     wait_apply_done();
   endtask
 
+  // The lane may switch to the staged set only once the apply has reached the top node.
+  task automatic apply_staged(input int set);
+    command(APPLY);
+    alt_set = set;
+    wait_apply_done();
+  endtask
+
   // ENGINE STATUS
   task automatic expect_engines(input logic [15:0] low, input logic [15:0] high,
                                 input string what);
@@ -878,6 +887,25 @@ module dmt_tx_tb;
     #(DRIVE);
   endtask
 
+  // Three rounds last 16 ring cycles at this clock, so ring edges fall on 16 places of the
+  // schedule, and ring_cycle modulo 16 names the place.
+  localparam int PLACES = 16;
+
+  // A ring_rst_n pulse of 300 ps that no rising ring_clk edge sees, starting offset after the
+  // next ring edge at the given place (any place for -1). The ring domain still resets, and
+  // its synchronizer releases it two edges after the rise.
+  task automatic short_ring_reset(input realtime offset, input int place);
+    do @(posedge ring_clk); while (place >= 0 && ring_cycle % PLACES != place);
+    #(offset);
+    ring_rst_n = 1'b0;
+    host.discard();
+    #300ps;
+    ring_rst_n = 1'b1;
+    if (trace) $display("TRACE %0d short ring_rst_n", cycle);
+    repeat (3) @(posedge ring_clk);
+    #(DRIVE);
+  endtask
+
   task automatic power_up();
     #100ps;
     rst_n = 1'b0;
@@ -938,6 +966,18 @@ module dmt_tx_tb;
       if ((data & bits) == 0) return;
     end
     fail($sformatf("STATUS bits %h do not clear", bits));
+  endtask
+
+  // The encoder pauses until a zero round has begun, and the lane then catches up.
+  task automatic underrun_once();
+    int rounds_before;
+    rounds_before = zero_rounds;
+    allow_zero = 1'b1;
+    enc_gap_until = 64'h7fff_ffff_ffff_ffff;
+    wait (zero_rounds != rounds_before);
+    enc_gap_until = -1;
+    rounds(12);
+    allow_zero = 1'b0;
   endtask
 
   // Stops the lane and waits for the last symbol to leave the lanes.
@@ -1199,8 +1239,17 @@ module dmt_tx_tb;
     expect_status(16'h0000, "STATUS at the end");
   endtask
 
+  // times from a ring_clk edge to a short ring_rst_n
+  localparam realtime FLAG_OFFSETS [2] = '{0.4ns, 1.7ns};
+  localparam realtime EARLY_OFFSET = 0.05ns;
+  localparam realtime LATE_OFFSETS [6] = '{0.6ns, 1.1ns, 1.6ns, 2.1ns, 2.6ns, 3.2ns};
+
   task automatic test_reset_ring();
     int staged;
+    int counted;
+    int place;
+    bit [PLACES-1:0] visited;
+    realtime offset;
     int frame_number;
     configure(S_TYP, C_A);
     start_lane();
@@ -1240,6 +1289,70 @@ module dmt_tx_tb;
     apply();
     rounds(3);
     if (alt_set >= 0) fail("an apply after ring resets did not switch");
+
+    // a ring_rst_n pulse that no ring_clk edge sees after a STATUS clear and a new underrun
+    // keeps the flag. Each offset comes after one clear and after two, so that the command
+    // pair is left in both states, since the node's own read-back after a ring reset counts
+    // as a command too.
+    foreach (FLAG_OFFSETS[index]) begin
+      for (int clears = 1; clears <= 2; clears++) begin
+        repeat (clears) clear_status(16'h0001);
+        underrun_once();
+        expect_status(16'h0001, "underrun before a short ring_rst_n");
+        $display("NOTE short ring_rst_n %0.2f ns after a ring edge, %0d STATUS clears before",
+                 FLAG_OFFSETS[index], clears);
+        short_ring_reset(FLAG_OFFSETS[index], -1);
+        wait_command_idle();
+        expect_status(16'h0001, $sformatf("underrun after a short ring_rst_n at %0.2f ns",
+                                          FLAG_OFFSETS[index]));
+        expect_top(WPS, 16'hffff, 16'h0033, "WPS after a short ring_rst_n");
+      end
+    end
+    clear_status(16'h0001);
+
+    // one set applied and another staged: a ring_rst_n pulse that no ring_clk edge sees runs
+    // no apply round, and the next apply switches to the staged set. The first pulse finds the
+    // lane stopped and the others find it running. Each comes at least 40 ring cycles after
+    // the COEF writes and at a place not yet visited. The first 16 cover every place at the
+    // earliest offset, where a stale request would last longest, and the rest go later in the
+    // ring cycle.
+    stop_lane();
+    write_coefs(C_A);
+    apply();
+    cur_set = C_A;
+    staged = C_B;
+    visited = '0;
+    $display("NOTE %0d short ring_rst_n pulses, each with one set applied and another staged",
+             PLACES + $size(LATE_OFFSETS));
+    for (int pulse = 0; pulse < PLACES + $size(LATE_OFFSETS); pulse++) begin
+      offset = (pulse < PLACES) ? EARLY_OFFSET : LATE_OFFSETS[pulse - PLACES];
+      if (pulse > 0) begin
+        apply_staged(staged);
+        staged = (staged == C_A) ? C_B : C_A;
+      end
+      write_coefs(staged);
+      repeat (40) @(posedge ring_clk);
+      if (alt_set >= 0) fail("an apply between short ring resets did not switch");
+      if (visited == '1) visited = '0;
+      place = int'((ring_cycle + 1) % PLACES);
+      while (visited[place]) place = (place + 1) % PLACES;
+      visited[place] = 1'b1;
+      if (trace)
+        $display("TRACE %0d pulse %0d at place %0d, %0.2f ns after the edge, set %0d staged",
+                 cycle, pulse, place, offset, staged);
+      short_ring_reset(offset, place);
+      wait_command_idle();
+      if (pulse == 0) begin
+        counted = real_out;
+        start_lane();
+        wait (real_out >= counted + 4);
+      end
+    end
+
+    // the staged set was kept, and the next apply switches to it
+    apply_staged(staged);
+    rounds(4);
+    if (alt_set >= 0) fail("the apply after short ring resets did not switch to the staged set");
 
     // engine flags are main-domain state: ring_rst_n alone after an odd number of clears
     // keeps a set flag, and a clear right after the reset works. A word too many in each low
