@@ -123,8 +123,8 @@ reason = "the main reset into its own synchronizers and its copy in the ring dom
 
 [[crossing]]
 scheme = "reset"
-from = ["u_main_reset_in_ring.stage[1]"]
-reason = "the ring domain's copy of rst_n, read by the main domain's guard through three flops"
+from = ["u_main_reset_in_ring.stage[1]", "u_ring_reset_sync.stage[1]"]
+reason = "the ring domain's copies of both resets, whose product clears the ring end of every crossing and is read by the main domain's guard through three flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -67,8 +67,8 @@ reason = "the main reset into its synchronizers in both domains"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_main_reset_in_ring.stage[1]"]
-reason = "the ring domain's copy of rst_n, read by the main domain's guard through its own synchronizer"
+from = ["u_clock_reset.u_main_reset_in_ring.stage[1]", "u_clock_reset.u_ring_reset_sync.stage[1]"]
+reason = "the ring domain's copies of both resets, whose product clears the ring end of every crossing and is read by the main domain's guard through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
