@@ -171,8 +171,10 @@ repeaters, 60 ps of port-flop skew and 45 ps of setup and uncertainty, with abou
 left for detours and repair. The reset wires to the far column are about 590 um, so the
 main reset's period is split 540.7 ps to the top and 200 ps to the engine, whose own reset
 paths measure about 130 ps. ring_rst_n belongs to the ring domain and is held to the ring
-ports' 2.5 ns. Its copies in the main domain pass synchronizers of their own, and the order
-in which they release across the engines does not matter.
+ports' 2.5 ns, but to one main period at the top's own two copies, which the crossings'
+guard needs to see a pulse less than a main period apart (see the specification). Its copies
+in the main domain pass synchronizers of their own, and the order in which they release
+across the engines does not matter.
 
 
 Hand-off views
@@ -239,11 +241,10 @@ the kit's. A team that times the shift mode in OpenSTA needs the same copy.
 The bit stream pins are on the north edge, the DAC lanes on the south edge, and the clocks,
 resets, ring, scan and test_mode pins on the west edge. The block's port delays count from
 its mean clock arrival, so the neighbours' flops are assumed to be clocked at that insertion
-delay. In the flat timing of run ``release-1.0.1-rebuild``, clk reached the block's
-registers at most 556.8 ps after the pin with a skew of 52.4 ps at SS, and inside the engines
-at most 244.3 ps with a skew of 22.9 ps. The same run's clock report gives the mean as
-524.8 ps at SS and 344.1 ps at FF. With the patched engine the block's figures are the same
-but the mean, 525.3 and 344.4 ps, and inside the engines at most 244.5 ps with a skew of
-23.1 ps. In shift mode the largest skew between an engine's clk and ring_clk pins was 54.7
-ps at SS and 45.9 ps at FF (lo2, in the ``shift-pin-skew`` build), against the 80 ps given in
-Clocks and resets.
+delay. In the flat timing of run ``ring-reset``, clk reached the block's registers at most
+573.1 ps after the pin with a skew of 63.0 ps at SS, and inside the engines at most 257.9 ps
+with a skew of 28.3 ps. The same run's clock report gives the mean as 536.1 ps at SS and
+350.7 ps at FF. With the patched engine the block's figures are the same but the mean, 536.3
+and 350.8 ps, and inside the engines at most 258.4 ps with a skew of 28.9 ps. In shift mode
+the largest skew between an engine's clk and ring_clk pins was 59.6 ps at SS (lo0) and 39.2
+ps at FF (hi2) in the same run, against the 80 ps given in Clocks and resets.

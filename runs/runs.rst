@@ -509,6 +509,17 @@ stage was not reached.
      - 0
      - 12,019 / 4,952
 
+   * - `ring-reset`_
+     - dmt_engine and dmt_tx (the mended guard, 3e65b67, with the late change)
+     - GDS, whole runs PASS at both levels and both late-change configurations
+     - 70,975 / 24,967
+     - +9.6 / +19.4 (sign-off)
+     - 0
+     - +6.6 / +11.4 (sign-off)
+     - \-
+     - 0
+     - 11,970 / 4,950
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
@@ -533,3 +544,4 @@ stage was not reached.
 .. _release-1.0.1-rebuild: release-1.0.1-rebuild.rst
 .. _release-1.0.1-repeat: release-1.0.1-repeat.rst
 .. _ci-time: ci-time.rst
+.. _ring-reset: ring-reset.rst
