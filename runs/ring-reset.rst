@@ -114,6 +114,14 @@ The engine run took 22 minutes, the top's 40, the late change's 15 and 39, on th
 (15 cores). Mutants caught 28 of 30 and 18 of 20 at the engine and 28 of 30 and 20 of 20 at
 the top, with the same survivors as before (1, 8, 94 and 109; 15 and 20).
 
+After the record was committed (b19f0ec), ``signoff run --release`` ran on the same build,
+one configuration at a time, each comparing its figures with the record::
+
+   SIGNOFF PASS dmt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dmt_tx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dmt_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dmt_tx_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Project checks
 --------------
 
@@ -147,5 +155,4 @@ What was not run
   cb0a336. The commits between them change the top's SDC (before the top was laid out
   again), the late change's crossing lists, the top bench and documents, none of which the
   engine's run reads.
-- ``signoff run --release`` on the new record.
 - CI on a clean clone of the final commit.

@@ -511,7 +511,7 @@ stage was not reached.
 
    * - `ring-reset`_
      - dmt_engine and dmt_tx (the mended guard, 3e65b67, with the late change)
-     - GDS, whole runs PASS at both levels and both late-change configurations
+     - GDS, record runs and release runs PASS in all four configurations
      - 70,975 / 24,967
      - +9.6 / +19.4 (sign-off)
      - 0
