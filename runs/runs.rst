@@ -519,6 +519,17 @@ stage was not reached.
      - \-
      - 0
      - 11,970 / 4,950
+   * - `clean-signoff`_
+     - dmt_engine and dmt_tx (one make signoff, clean clone of e4a02bb, with the late change)
+     - GDS, whole sign-off PASS in all four configurations and every project check; layouts
+       equal to those of ``ring-reset`` file for file
+     - 70,975 / 24,967
+     - +9.6 / +19.4 (sign-off)
+     - 0
+     - +6.6 / +11.4 (sign-off)
+     - \-
+     - 0
+     - 11,970 / 4,950
 
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
@@ -545,3 +556,4 @@ stage was not reached.
 .. _release-1.0.1-repeat: release-1.0.1-repeat.rst
 .. _ci-time: ci-time.rst
 .. _ring-reset: ring-reset.rst
+.. _clean-signoff: clean-signoff.rst
