@@ -1094,6 +1094,11 @@ module dmt_tx_tb;
     start_lane();
     rounds(8);
 
+    // a snapshot while running leaves the lane running, and a stop takes no snapshot
+    snapshot_running();
+    start_lane();
+    rounds(2);
+
     // a start that lands before the stop has taken effect cancels it without a gap; the
     // stop lands at a later point of the round each time until one does. The start lands
     // one frame of four ring cycles after the stop, which leaves a window of that many
@@ -1134,6 +1139,37 @@ module dmt_tx_tb;
     rounds(6);
     stop_lane();
     expect_status(16'h0000, "STATUS after stops and starts");
+  endtask
+
+  // The clip count as CLIPS holds it.
+  function automatic logic [15:0] saturated(input longint count);
+    return 16'(count > 65535 ? 65535 : count);
+  endfunction
+
+  // A CLIPS write while running must leave the lane running, and its count lies between the
+  // samples checked before the write and those checked once command busy has cleared. A
+  // later stop takes no snapshot, so CLIPS still reads this one.
+  task automatic snapshot_running();
+    logic [15:0] data;
+    longint clipped_at_send;
+    longint clipped_at_idle;
+    wait_command_idle();
+    clipped_at_send = clipped;
+    host.write(TOP, CLIPS, 16'h0000);
+    wait_command_idle();
+    clipped_at_idle = clipped;
+    read_top(CLIPS, data);
+    if (data < saturated(clipped_at_send) || data > saturated(clipped_at_idle))
+      fail($sformatf("CLIPS after a snapshot while running reads %0d, %0d to %0d were clipped",
+                     data, clipped_at_send, clipped_at_idle));
+    rounds(4);
+    expect_top(CONTROL, 16'h0001, 16'h0001, "running after a snapshot while running");
+    if (saturated(clipped) == data)
+      fail("no sample was clipped after the snapshot, so a stop's effect on CLIPS can't show");
+    stop_lane();
+    expect_top(CLIPS, 16'hffff, data, "CLIPS after a stop keeps the last snapshot");
+    $display("NOTE snapshot while running read %0d (%0d to %0d clipped), %0d clipped at the stop",
+             data, clipped_at_send, clipped_at_idle, clipped);
   endtask
 
   task automatic check_clips(input string what);
