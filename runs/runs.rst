@@ -531,6 +531,19 @@ stage was not reached.
      - 0
      - 11,970 / 4,950
 
+   * - `clip-snapshot`_
+     - dmt_engine and dmt_tx (one make signoff, clean clone of 0baf47c, the top bench's clip
+       snapshot while running)
+     - GDS, whole sign-off PASS in all four configurations and every project check; final
+       DEF and record equal to those of ``clean-signoff``
+     - 70,975 / 24,967
+     - +9.6 / +19.4 (sign-off)
+     - 0
+     - +6.6 / +11.4 (sign-off)
+     - \-
+     - 0
+     - 11,970 / 4,950
+
 .. _first-synthesis: first-synthesis.rst
 .. _taps-2: taps-2.rst
 .. _top-placement: top-placement.rst
@@ -557,3 +570,4 @@ stage was not reached.
 .. _ci-time: ci-time.rst
 .. _ring-reset: ring-reset.rst
 .. _clean-signoff: clean-signoff.rst
+.. _clip-snapshot: clip-snapshot.rst
